@@ -1,0 +1,75 @@
+module iowa_sram_2p512x16 (
+  input  logic        clk,
+  input  logic        a_read,
+  input  logic        a_write,
+  input  logic [8:0]  a_address,
+  input  logic [15:0] a_write_data,
+  output logic [15:0] a_read_data,
+  input  logic        b_read,
+  input  logic        b_write,
+  input  logic [8:0]  b_address,
+  input  logic [15:0] b_write_data,
+  output logic [15:0] b_read_data
+);
+
+  logic [15:0] a_macro_data;
+  logic [15:0] b_macro_data;
+  logic        a_read_pending;
+  logic        b_read_pending;
+
+  RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(a_read | a_write),
+    .A_WEN(a_write),
+    .A_REN(a_read),
+    .A_ADDR(a_address),
+    .A_DIN(a_write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(a_macro_data),
+    .A_BM({16{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(16'd0),
+    .A_BIST_BM(16'd0),
+    .B_CLK(clk),
+    .B_MEN(b_read | b_write),
+    .B_WEN(b_write),
+    .B_REN(b_read),
+    .B_ADDR(b_address),
+    .B_DIN(b_write_data),
+    .B_DLY(1'b1),
+    .B_DOUT(b_macro_data),
+    .B_BM({16{1'b1}}),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(9'd0),
+    .B_BIST_DIN(16'd0),
+    .B_BIST_BM(16'd0)
+  );
+
+  // capture registers beside the macro
+  always_ff @(posedge clk) begin
+    a_read_pending <= a_read;
+    b_read_pending <= b_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_read_pending) begin
+      a_read_data <= a_macro_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_read_pending) begin
+      b_read_data <= b_macro_data;
+    end
+  end
+
+endmodule
