@@ -32,20 +32,20 @@ Port             Dir  Description
 
 A descriptor is transferred in each cycle in which ``enq_valid`` and ``enq_ready`` are both high. ``enq_ready`` comes from a register. It is low while ``rst_n`` is asserted, until the copy-count memory has been cleared after reset (``STATUS.INIT_DONE``), while ``CONTROL.ENQ_ENABLE`` is 0, while the input buffer is full, and while the free FIFO could not take every handle that the pipelines may still deliver.
 
-===========  =====  ====================================================================
-Bits         Name   Meaning
-===========  =====  ====================================================================
-10:0         HANDLE  stored-packet handle, 0 to 2,047
-24:11        LENGTH  packet length in bytes
-27:25        CLASS   traffic class
-31:28        INGRESS ingress port, 0 to 15
-32           MCAST   1 for multicast, 0 for unicast
-42:33        TARGET  multicast group (0 to 1,023), or unicast queue number
-58:43        EDIT    edit pointer of a unicast packet (a multicast copy takes its own)
-61:59        META    metadata, carried to every copy
-62           HAIRPIN multicast only: 1 keeps the ingress port in the bitmap
-63           NODROP  1 admits every copy whatever the queue's counts
-===========  =====  ====================================================================
+===========  =======  ====================================================================
+Bits         Name     Meaning
+===========  =======  ====================================================================
+10:0         HANDLE   stored-packet handle, 0 to 2,047
+24:11        LENGTH   packet length in bytes
+27:25        CLASS    traffic class
+31:28        INGRESS  ingress port, 0 to 15
+32           MCAST    1 for multicast, 0 for unicast
+42:33        TARGET   multicast group (0 to 1,023), or unicast queue number
+58:43        EDIT     edit pointer of a unicast packet (a multicast copy takes its own)
+61:59        META     metadata, carried to every copy
+62           HAIRPIN  multicast only: 1 keeps the ingress port in the bitmap
+63           NODROP   1 admits every copy whatever the queue's counts
+===========  =======  ====================================================================
 
 The buffer manager must not send a handle again before the block has returned it on ``free_``. A handle sent twice while live gives undefined results.
 
@@ -163,27 +163,27 @@ Register map
 
 Every register is 32 bits wide. Bits not named read zero and ignore writes.
 
-===========================  ======  ====  ===========================================================
-Address                      Name    Type  Fields (reset value)
-===========================  ======  ====  ===========================================================
-``0x0000``                   ID            [31:16] 0x494F, [15:0] NUM_QUEUES
-``0x0004``                   CONTROL  RW   [0] ENQ_ENABLE (0): 1 lets ``enq_ready`` rise
-``0x0008``                   STATUS   RO   [0] INIT_DONE (0): the copy-count memory has been cleared after reset; [27:16] FREE_SLOTS (2,048): descriptor slots not holding an admitted copy
-``0x000C``                   ERROR    W1C  [0] BAD_QUEUE (0): a unicast descriptor named a queue at or above NUM_QUEUES; [1] BAD_REQUEST (0): a request named a queue at or above NUM_QUEUES; [2] reserved, reads 0
-``0x0010``                   ENQ_COUNT     RO  descriptors taken on ``enq_``
-``0x0014``                   ADMIT_COUNT   RO  copies admitted
-``0x0018``                   DROP_COUNT    RO  copies dropped by admission
-``0x001C``                   DISCARD_COUNT RO  packets discarded whole (empty pruned bitmap or bad queue)
-``0x0020``                   DEQ_COUNT     RO  responses that carried a descriptor
-``0x0024``                   EMPTY_COUNT   RO  responses with ``deq_rsp_empty``
-``0x0028``                   FREE_COUNT    RO  handles taken on ``free_``
-``0x0100 + 8p``              DESC_LIMIT    RW  [11:0] (2,048): descriptor limit of profile p, p = 0 to 7
-``0x0104 + 8p``              BYTE_LIMIT    RW  [24:0] (0x1FFFFFF): byte limit of profile p
-``0x1000 + 4q``              QUEUE_PROFILE RW  [2:0] (0): profile of queue q
-``0x2000 + 4q``              QUEUE_COUNT   RO  [11:0]: descriptors held by queue q
-``0x3000 + 4q``              QUEUE_BYTES   RO  [24:0]: bytes held by queue q
-``0x4000 + 4g``              GROUP         RW  group table entry g, g = 0 to 1,023: [15:0] port bitmap, [31:16] edit base (not reset)
-===========================  ======  ====  ===========================================================
+==========================  ==============  ====  ============================================================
+Address                     Name            Type  Fields (reset value)
+==========================  ==============  ====  ============================================================
+``0x0000``                  ID              RO    [31:16] 0x494F, [15:0] NUM_QUEUES
+``0x0004``                  CONTROL         RW    [0] ENQ_ENABLE (0): 1 lets ``enq_ready`` rise
+``0x0008``                  STATUS          RO    [0] INIT_DONE (0): the copy-count memory has been cleared after reset; [27:16] FREE_SLOTS (2,048): descriptor slots not holding an admitted copy
+``0x000C``                  ERROR           W1C   [0] BAD_QUEUE (0): a unicast descriptor named a queue at or above NUM_QUEUES; [1] BAD_REQUEST (0): a request named a queue at or above NUM_QUEUES; [2] reserved, reads 0
+``0x0010``                  ENQ_COUNT       RO    descriptors taken on ``enq_``
+``0x0014``                  ADMIT_COUNT     RO    copies admitted
+``0x0018``                  DROP_COUNT      RO    copies dropped by admission
+``0x001C``                  DISCARD_COUNT   RO    packets discarded whole (empty pruned bitmap or bad queue)
+``0x0020``                  DEQ_COUNT       RO    responses that carried a descriptor
+``0x0024``                  EMPTY_COUNT     RO    responses with ``deq_rsp_empty``
+``0x0028``                  FREE_COUNT      RO    handles taken on ``free_``
+``0x0100 + 8p``             DESC_LIMIT      RW    [11:0] (2,048): descriptor limit of profile p, p = 0 to 7
+``0x0104 + 8p``             BYTE_LIMIT      RW    [24:0] (0x1FFFFFF): byte limit of profile p
+``0x1000 + 4q``             QUEUE_PROFILE   RW    [2:0] (0): profile of queue q
+``0x2000 + 4q``             QUEUE_COUNT     RO    [11:0]: descriptors held by queue q
+``0x3000 + 4q``             QUEUE_BYTES     RO    [24:0]: bytes held by queue q
+``0x4000 + 4g``             GROUP           RW    group table entry g, g = 0 to 1,023: [15:0] port bitmap, [31:16] edit base (not reset)
+==========================  ==============  ====  ============================================================
 
 ERROR bits are set by hardware and cleared by writing 1 to them. A bit set by hardware in the same cycle as a clearing write stays set. Bit 2 is reserved for a copy-count underflow flag and reads 0 in this revision. The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone.
 
