@@ -28,7 +28,7 @@
   "model": "tb/iowa_ref_model.sv",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_enqueued_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,146 @@
+SHELL = /bin/bash
+
+THREADS ?= 4
+
+# design
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TYPICAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+# constraints
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+
+# build folders
+BUILD_DIR = build/$(DESIGN_TOP)
+SYNTH_DIR = $(BUILD_DIR)/synth
+LOG_DIR = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+STAMP_DIR = $(BUILD_DIR)/stamps
+SIM_DIR = $(BUILD_DIR)/sim
+
+include tools/tools.mk
+
+# what every stage script reads from its environment
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LOG_DIR REPORT_DIR THREADS
+export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR MACROS
+export TECH_LEF CELL_LEFS SLOW_LIBERTY TYPICAL_LIBERTY FAST_LIBERTY
+export SDC_FUNC SDC_SHIFT RTL_FILES
+
+# synthesis and layout time the test pins free, so that shift paths get hold
+# repair too; sign-off holds them by mode
+FLOW_ENV = TEST_PINS_FREE=1
+
+# stage records
+# a stage reruns when the content of its inputs changes, never on file dates
+STAGE_SETTINGS = threads=$(THREADS) platform=$(PLATFORM_DIR) sram=$(SRAM_DIR) tools=$(TOOL_VERSIONS)
+FLOW_COMMON = $(sort $(shell find flow -type f ! -path 'flow/[0-9]_*.tcl' 2>/dev/null))
+
+define stage
+	@mkdir -p $(STAMP_DIR)
+	@STAGE_SETTINGS='$(STAGE_SETTINGS)' scripts/stage_needed.sh check $(STAMP_DIR)/$(1) $(2) -- $(3) > $(STAMP_DIR)/$(1).state
+	@if [ "$$(cat $(STAMP_DIR)/$(1).state)" = needed ]; then \
+	  set -e; echo "== $(1)"; start=$$SECONDS; \
+	  $(4); \
+	  STAGE_SETTINGS='$(STAGE_SETTINGS)' scripts/stage_needed.sh record $(STAMP_DIR)/$(1) $(2) -- $(3); \
+	  echo "== $(1) done in $$((SECONDS - start)) s"; \
+	else \
+	  echo "== $(1): inputs unchanged"; \
+	fi
+endef
+
+layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(2)
+
+.PHONY: all synth floorplan place cts route final views equiv sim model check signoff clean
+
+all: final
+
+# stages
+synth:
+	$(call stage,1_synth,$(SYNTH_DIR)/synth.v,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_RECIPE))
+
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD_DIR)/2_floorplan.odb,$(call layout_inputs,2_floorplan,$(SYNTH_DIR)/synth.v),$(call layout_recipe,flow/2_floorplan.tcl))
+
+place: floorplan
+	$(call stage,3_place,$(BUILD_DIR)/3_place.odb,$(call layout_inputs,3_place,$(BUILD_DIR)/2_floorplan.odb),$(call layout_recipe,flow/3_place.tcl))
+
+cts: place
+	$(call stage,4_cts,$(BUILD_DIR)/4_cts.odb,$(call layout_inputs,4_cts,$(BUILD_DIR)/3_place.odb),$(call layout_recipe,flow/4_cts.tcl))
+
+route: cts
+	$(call stage,5_route,$(BUILD_DIR)/5_route.odb,$(call layout_inputs,5_route,$(BUILD_DIR)/4_cts.odb),$(call layout_recipe,flow/5_route.tcl))
+
+FINAL_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v $(BUILD_DIR)/final/final.gds
+
+final: route
+	$(call stage,6_final,$(FINAL_OUTPUTS),$(call layout_inputs,6_final,$(BUILD_DIR)/5_route.odb),$(call layout_recipe,flow/6_final.tcl))
+
+# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_OUTPUTS = $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v \
+  $(VIEW_DIR)/$(DESIGN_TOP).spef $(VIEW_DIR)/$(DESIGN_TOP).sdc \
+  $(foreach corner,slow typical fast,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+views: final
+	$(call stage,7_views,$(VIEW_OUTPUTS),$(call layout_inputs,7_views,$(FINAL_OUTPUTS)),$(call layout_recipe,flow/7_views.tcl))
+
+# the placed layout as DEF, for the early constraint check
+$(BUILD_DIR)/3_place.def: DEF_FROM = $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/3_place.def: DEF_TO = $(BUILD_DIR)/3_place.def
+place-def: place
+	$(call stage,3_place_def,$(BUILD_DIR)/3_place.def,$(BUILD_DIR)/3_place.odb,$(def_recipe))
+
+# equivalence of the last netlist with the RTL
+EQUIV_NETLIST ?= $(SYNTH_DIR)/synth.v
+EQUIV_CONSTANTS ?=
+EQUIV_REMOVED_PORTS ?=
+
+equiv: synth
+	$(EQUIV_RECIPE)
+
+# testbench on the RTL
+SIM_ARGS ?= +test=workload
+
+sim:
+	$(SIM_RECIPE)
+
+model:
+	$(MAKE) -C model
+
+# continuous integration
+SIGNOFF_OUT = build/signoff
+CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts.tcl),cts,place))
+FLOORPLAN_CHECK ?= flow/check_floorplan.tcl
+
+check:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$(DESIGN_TOP).check
+	rm -rf $(BUILD_DIR)
+	$(MAKE) $(CHECK_STAGE) place-def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(DESIGN_TOP).early
+	$(call layout_recipe,$(FLOORPLAN_CHECK))
+	$(MAKE) equiv
+
+# full sign-off from a clean build, outside CI
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) final views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,64 @@
+include = "signoff/iowa_mqm.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/iowa_mqm/synth/synth.v"
+def = "build/iowa_mqm/final/final.def"
+gds = "build/iowa_mqm/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# resets in functional operation: each pin enters a two-stage synchronizer on
+# its own clock, for assertion and release alike
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronized on clk before it reaches any register or SRAM input"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous register port reset pin, synchronized on axi_clk before it reaches any register"
+
+# resets in scan shift: test_mode takes each reset from its pin
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives rst_n directly, in step with the shift clock, and the synchronizer is bypassed"
+
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives axi_rst_n directly, in step with the shift clock, and the synchronizer is bypassed"
+
+# scan flops and chains are put in by the layout flow after synthesis
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches 16 chains; the RTL declares the scan ports and ties scan_out low"
