@@ -1,0 +1,38 @@
+set out $::env(SYNTH_DIR)
+
+set_thread_count $::env(THREADS)
+
+# libraries
+# the slow standard cells come first because they set the units
+foreach liberty $::env(SLOW_LIBERTY) {
+  read_liberty $liberty
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+
+# register handling
+# sign-off pairs every register of the netlist with one of the RTL by name, so
+# none is merged, dropped as constant or stored inverted
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# design
+read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+synthesize -stages $out/stages
+
+# reports
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_worst_slack -max > $out/slack.rpt
+report_worst_slack -min >> $out/slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+write_netlist $out/synth.v
+write_register_record $out/registers.tsv
