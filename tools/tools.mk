@@ -44,8 +44,10 @@ def_recipe = \
 # equivalence
 # the checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down
-EQUIV_DIR = $(realpath build)/$(DESIGN_TOP)/equiv
+EQUIV_DIR = $(shell realpath -m $(BUILD_DIR))/equiv
 EQUIV_WALL_SECONDS ?= 1800
+comma = ,
+EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SLOW_LIBERTY))))
 EQUIV_RECIPE = \
   rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
@@ -57,8 +59,9 @@ EQUIV_RECIPE = \
     > $(EQUIV_DIR)/reference.log 2>&1 \
     || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }; \
   sed -e 's|@TOP@|$(DESIGN_TOP)|g' \
-      -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'"'"'$(lib)'"'"',)|' \
+      -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
       -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' \
+      -e '/^constants: {}$$/d' \
       -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' \
       -e 's|@THREADS@|$(THREADS)|' \
       tools/equiv.yaml > $(EQUIV_DIR)/job.yaml && \
