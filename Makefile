@@ -112,7 +112,7 @@ EQUIV_CONSTANTS ?=
 EQUIV_REMOVED_PORTS ?=
 
 equiv: synth
-	$(EQUIV_RECIPE)
+	@$(EQUIV_RECIPE)
 
 # testbench on the RTL
 SIM_ARGS ?= +test=workload
