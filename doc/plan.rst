@@ -1,0 +1,773 @@
+IOWA-MQM specification
+======================
+
+IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports, about 77 Mpps at minimum frame size. It is one flat block, ``iowa_mqm``, in IHP SG13G2 at 128 MHz, with about 105,000 instances and 18 SRAM macros. Revision A0 is the base layout. Revision A1 is a metal-only respin of A0 that makes two changes with spare cells, described under `A1 respin`_.
+
+What is seen at the ports and registers is specified in the IOWA-MQM interface, which binds this document. This document says how the block is built to meet it.
+
+Data flow
+---------
+
+The buffer manager hands over one stored-packet descriptor per cycle on the enqueue link. A multicast descriptor reads its group from the group table (1,024 groups, each a 16-bit port bitmap and an edit base). The ingress port is pruned from the bitmap, and the bitmap is walked in ascending port order, one copy per cycle. A unicast descriptor becomes one copy for the queue that it names. Each copy is judged by admission against its queue's descriptor and byte counts and one of eight threshold profiles. An admitted copy takes a descriptor slot from the allocator, its 48-bit per-copy descriptor is written into the descriptor store, and the slot is linked at the tail of its queue through the link memory. When a queue becomes non-empty, an event is sent to the egress scheduler.
+
+The scheduler asks for a descriptor by queue number. The dequeue unit pops the queue's head, reads the descriptor and sends it exactly five cycles after the request. For a packet that made several copies, it then decrements the packet's copy count. The handle goes back to the buffer manager through the free FIFO when the count reaches zero, or at once for a packet that made one copy.
+
+The queue file holds head, next, tail, descriptor count, byte count and profile number for every queue. Enqueue, dequeue and the register port read and write it in the same cycle, so it is built from flops rather than SRAM. The sustained rate is one copy enqueued and one descriptor dequeued in every cycle, and it does not depend on the number of queues.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - clk
+     - ``clk``
+     - 7.8125 ns (128 MHz)
+     - every unit except the AXI4-Lite slave
+   * - axi_clk
+     - ``axi_clk``
+     - 15.625 ns (64 MHz)
+     - the AXI4-Lite slave and scan chain 15
+
+The chip's clock controller makes ``axi_clk`` by dividing ``clk`` by two. Every rising edge of ``axi_clk`` reaches the block's port together with a rising edge of ``clk``. The two clocks are therefore one synchronous pair. Both are created on their ports with their first rising edge at zero, their trees are balanced against each other, and every path between them is timed like any other path, so no synchronizer is placed between them. The tightest case is a path that leaves on a ``clk`` edge that has no ``axi_clk`` edge, which leaves one ``clk`` period for the crossing in either direction. Hold is checked on the shared edges.
+
+The slave passes each register access to the register file with a four-phase handshake. The slave holds a request level with the whole access, and the register file answers with an acknowledge level once it has performed it. Because both levels are held until the other side has seen them, neither side needs to know the phase of ``axi_clk`` relative to ``clk``.
+
+Resets
+------
+
+Both resets are active low. Each passes through its own two-stage synchronizer (``iowa_reset_sync``) on its own clock, for assertion as well as release. Every flop and every SRAM input behind a reset therefore changes only at a clock edge, and a reset never catches a macro or the other domain between edges. The clocks run during reset. Flops take the synchronized reset as a synchronous reset. A flop behind a clock gate is cleared only while its gate is open, so the enable of every gate includes the reset of its domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Reset
+     - Domain
+     - Action of this reset alone
+   * - ``rst_n``
+     - clk
+     - Clears every queue, the allocator, the enqueue and dequeue pipelines, the open-packet record, the free FIFO, the copy-count write queues, the counters, the error flags, the profiles, the queue profile numbers and CONTROL. Zeroes the copy-count memory in the 512 cycles after the reset ends, then sets STATUS.INIT_DONE. Responses owed to requests taken before the reset are not sent, and every live handle is released (decision 5). The group table and the descriptor and link memories keep their contents, and only the group table is read again.
+   * - ``axi_rst_n``
+     - axi_clk
+     - Clears the AXI4-Lite slave and drops every response that it still owes. The core goes on moving traffic. An access that has reached the register file is performed whole or not at all.
+
+No port accepts a transfer while the logic behind it is in reset. ``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while either reset is active, because every register sits in the clk domain, and answers an access that it had already taken with SLVERR when the core enters reset.
+
+Each domain sees the other's synchronized reset as ordinary data. The slave reads the core's synchronized reset at its own edges, drops its request and answers SLVERR. The register file reads the slave's synchronized reset and drops its acknowledge.
+
+The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for ``axi_rst_n``, the same time for both. A pin held low for N cycles of its clock gives a synchronized reset of at least N − 1 edges, because the first synchronizer stage can resolve an edge late at either end. The synchronized reset must hold through the steps below, counted in edges of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step inside the synchronized reset
+     - ``rst_n`` (``clk`` edges)
+     - ``axi_rst_n`` (``axi_clk`` edges)
+   * - flops behind the reset cleared, requests or acknowledges dropped
+     - 1
+     - 1
+   * - the other domain sees the reset at one of its own edges and drops its half of the handshake
+     - 2 (up to the next ``axi_clk`` edge)
+     - 0 (the ``clk`` edge between)
+   * - own side, still in reset, sees that drop
+     - 1
+     - 0 (seen at the next ``axi_clk`` edge, after release)
+   * - edges needed
+     - 4
+     - 1
+   * - shortest pin length, one edge lost to late resolution
+     - 5 cycles
+     - 2 cycles
+   * - length set
+     - 8 cycles
+     - 4 cycles
+
+The set lengths keep three ``clk`` cycles and two ``axi_clk`` cycles in hand, so that one time covers both domains and any order of assertion and release. A synchronized reset asserts two or three edges after its pin falls and releases two or three edges after it rises. A transfer may be offered in the first cycle after the corresponding ready rises.
+
+In scan shift mode (``test_mode`` at 1) each reset is taken from its pin instead of its synchronizer, so that the tester controls it. In functional mode the reset pins reach only the first synchronizer stage. That path is the one timing exception of the functional mode and is not timed, because the pins are asynchronous to both clocks.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Settings
+     - Clocks
+   * - func
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 7.8125 ns, ``axi_clk`` 15.625 ns
+   * - shift
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both 40 ns (25 MHz)
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate, so every gate is open while the chains shift.
+
+Ports
+-----
+
+Every port is registered at the block boundary. Signal meanings are given in the IOWA-MQM interface. The budget below is what is left inside the block after the external delay and the 0.23 ns setup uncertainty. Q is the queue-number width, ``$clog2(NUM_QUEUES)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 34 22
+
+   * - Prefix
+     - Interface
+     - Edge
+     - Signals
+     - Budget inside the block
+   * - ``enq_``
+     - descriptors from the buffer manager
+     - south
+     - ``enq_valid``, ``enq_ready``, ``enq_data[63:0]``
+     - 4.48 ns in, 4.48 ns out
+   * - ``free_``
+     - handles to the buffer manager
+     - south
+     - ``free_valid``, ``free_ready``, ``free_handle[10:0]``
+     - 4.48 ns out, 4.48 ns in
+   * - ``event_``
+     - non-empty events to the scheduler
+     - south
+     - ``event_valid``, ``event_queue[Q-1:0]``
+     - 4.48 ns out
+   * - ``deq_req_``
+     - requests from the scheduler
+     - south
+     - ``deq_req_valid``, ``deq_req_ready``, ``deq_req_queue[Q-1:0]``
+     - 4.08 ns in, 4.08 ns out
+   * - ``deq_rsp_``
+     - responses to the scheduler
+     - south
+     - ``deq_rsp_valid``, ``deq_rsp_queue[Q-1:0]``, ``deq_rsp_last``, ``deq_rsp_empty``, ``deq_rsp_data[47:0]``
+     - 3.68 ns out
+   * - ``s_axi_``
+     - AXI4-Lite slave, 16-bit address, 32-bit data
+     - west
+     - the AXI4-Lite signal set without protection signals
+     - 7.6 ns in and out, on ``axi_clk``
+   * - clocks, resets
+     - 
+     - west
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - 
+   * - ``scan_``, ``test_mode``
+     - scan
+     - west
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - shift mode only
+
+The scheduler never names one queue in two consecutive cycles. The head update loop (B1) is closed for a queue named again two cycles after its last dequeue, and a third dequeue of one queue in three cycles cannot have its next slot in time. The IOWA-MQM interface, section Dequeue requests, must state this rule. A request that breaks it is answered as empty (``deq_rsp_empty`` at 1), leaves the queue unchanged and has a valid ``deq_rsp_last``.
+
+Registers
+---------
+
+The register map, with every field and reset value, is in the IOWA-MQM interface, section Register map. Every register sits in the clk domain, in the register file. ERROR bit 2 is reserved in A0 for the A1 underflow flag, and its read path takes a tied-low net that A1 reconnects.
+
+Queue windows are read through a third read path of the queue file, next to the AR and DQ paths. It has a cycle of its own in the register file's sequence and carries no budget beyond one cycle. A group-table access takes a lookup cycle of its bank (S3).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - enqueue input
+     - input register and two-entry skid buffer, so that ``enq_ready`` comes from a flop
+   * - replicator
+     - group lookup, ingress-port pruning, walk of the port bitmap one copy a cycle, per-copy descriptor with edit pointer = edit base + port number, unicast as one copy in arrival order, the open-packet record and the close
+   * - admission
+     - AR reads the target queue's counts, profile and tail, registered after the read mux, and AD forwards, compares with the profile's two limits, takes a slot and registers the decision
+   * - allocator
+     - gives each admitted copy a slot from, in this order, the recycle FIFO, the four-entry popped-slot buffer filled from the two free lists, and the never-used slots counted up from reset
+   * - queue file
+     - head, next, tail, descriptor count, byte count and profile for every queue in flops, a clock gate for each queue, the hand-off register, the event register
+   * - dequeue unit
+     - request register, queue-file pop, link and descriptor reads, response register, copy-count decrement, copy-count write queues, free FIFO
+   * - register file
+     - control, status, error flags, counters, the eight profiles, the queue windows, the group-table window
+   * - AXI4-Lite slave
+     - the ``axi_clk`` side of the register port, one read and one write held at a time
+   * - wrappers
+     - ``iowa_sram_1p512x32``, ``iowa_sram_2p512x32`` and ``iowa_sram_2p512x16`` around the macros (capture register on every read data output, BIST pins tied off, delay pins tied to 1), ``iowa_clock_gate`` around ``sg13g2_slgcp_1``, ``iowa_reset_sync``
+
+Queues and sizing
+-----------------
+
+Queues 0 to 127 are port × 8 + class on ports 0 to 15, with the uplinks on ports 12 to 15. Queues from 128 up are service queues, (NUM_QUEUES − 128) / 4 on each uplink, reached only by unicast descriptors that name them. The block treats every service queue alike, and their assignment to uplinks is the scheduler's.
+
+NUM_QUEUES is the sizing parameter of ``iowa_mqm``. It is 256 as planned and may be set from 128 to 320 in steps of 4. It moves the queue file's size, which is most of the logic, and nothing else. The cells are counted at the first synthesis, and NUM_QUEUES is then set once, in the default of the top's parameter, to come nearest 105,000 instances after placement. Every tool and the testbench take it from there, and the ID register reports it. The queue-number ports are 7 bits wide at 128 queues, 8 bits from 132 to 256, and 9 bits from 260 up, which adds three south pins.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 6 12 17 17
+
+   * - Store
+     - Macro
+     - Count
+     - Bank by
+     - Port A
+     - Port B
+   * - group table
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2
+     - group[0]
+     - lookup read, register read and write
+     - none
+   * - descriptor store, bits 47:16
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4
+     - slot[1:0]
+     - write at EW
+     - read at R+2
+   * - descriptor store, bits 15:0
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 4
+     - slot[1:0]
+     - write at EW
+     - read at R+2
+   * - link memory
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 4
+     - slot[1:0]
+     - link write at EW, free-list push
+     - next read at DQ, free-list pop, free-list push
+   * - copy counts
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 4
+     - handle[1:0]
+     - write queue (close, write-back, zeroing)
+     - departure read at R+4
+
+The macros are 1.824 mm2 in all, from the sizes in their LEF views (416.64 × 191.34 um, 685.49 × 219.77 um and 402.61 × 219.77 um). The link memory uses 11 bits of each word and the copy counts use 5.
+
+Read timing
+   At the slow corner the macros' clock-to-output is 6.36 to 6.70 ns, or up to 7.04 ns with the 5% derate, against a 7.58 ns window. Every read data output therefore goes straight into a capture register beside the macro, inside the wrapper. A read whose address is latched at the end of cycle N is usable in cycle N+2. No logic sits between a macro output and its capture register.
+
+Hold
+   Address, data and enable setup at the macros are negative, but hold is 0.3 to 1.4 ns at the slow corner. Every macro input is driven from a register beside the macro through hold buffers sized at the slow corner and checked at the fast one. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Banking
+   Banks are chosen by the low bits of slot, handle or group, so that slots counted up from reset and handles handed out in order spread over every bank.
+
+Slots
+   A slot is freed at the end of R+2, after its descriptor read has been latched, and enters the recycle FIFO. With the recycle FIFO, one enqueue and one dequeue per cycle need no free-list access. A free list takes a pop only when enqueues outpace dequeues and a push only in the opposite case. A free list is a stack linked through the link memory, and a pop's new head is known only two cycles after its read. There are therefore two lists, which take pushes and pops alternately whatever bank a slot is in, and the four-entry popped-slot buffer covers a pop that waits a cycle for port B of its bank. A push uses port A of its bank, or port B when the EW link write holds port A, and waits in the recycle FIFO while both are busy.
+
+Copy counts
+   Packets that made one copy never touch the copy-count memory, so closes come at most every second cycle. Port B of a count bank takes departure reads. Port A takes close writes, write-backs and the zeroing sweep through a four-entry write queue for each bank, which merges writes to one handle and drains one entry a cycle. A write-back always fits, because the queue drains before it fills in the same cycle. A close waits (S4) while its bank's queue is full. The decrement to zero is written, so that a later departure of a freed handle reads zero.
+
+   When live handles are spread over the banks, each bank sees a quarter of the writes and the rate is one copy a cycle. When every live handle sits in one bank, that bank's port A carries one write for each departure and one for each close. Packets of m copies then flow at m / (m + 1) copies a cycle, which is 2/3 for two copies and 16/17 for sixteen. Writes that merge raise the rate.
+
+Enqueue pipeline
+----------------
+
+E is the cycle in which ``enq_valid`` and ``enq_ready`` are both high, and T = E + 7 is the cycle in which the first copy is written, with the pipeline idle. Copy k of a descriptor, counting dropped copies, takes every stage k cycles later. A unicast descriptor takes the same stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Cycle
+     - Stage
+     - Action
+   * - E
+     - transfer
+     - input register loads at the end of the cycle, or the skid buffer when the input register is held
+   * - E+1
+     - I0
+     - group bank and word chosen, group-table address register loads, unless S3 gives the cycle to a register access
+   * - E+2
+     - I1
+     - macro latches the address at the end of the cycle
+   * - E+3
+     - I2
+     - macro read, capture register loads
+   * - E+4
+     - I3
+     - ingress port pruned, first copy picked from the bitmap, copy register loads with queue and descriptor
+   * - E+5 (T−2)
+     - AR
+     - queue-file read of descriptor count, byte count, profile and tail, registered after the read mux
+   * - E+6 (T−1)
+     - AD
+     - forwarding (B4), compare with the profile's limits, slot taken, decision registered, open-packet record updated
+   * - E+7 (T)
+     - EW
+     - tail, descriptor count and byte count written, link[old tail] ← slot when the queue held two or more, descriptor written, hand-off register loaded (queue, slot, was empty, was single), event register loaded in A0
+   * - E+8 (T+1)
+     - HU
+     - head ← slot if the queue was empty, next ← slot if it held one, event at the port in A0
+
+Lookups of later descriptors overlap the copies of the current one, and each following descriptor's first copy enters AR in the cycle after the last copy of the one before. A descriptor that makes no copy (an empty pruned bitmap or a bad unicast queue) takes one walk cycle in I3 with no copy, and its handle goes to the free FIFO. HU is the only writer of head and next besides the dequeue unit.
+
+The close is made in the EW cycle of a packet's last copy. It writes admitted minus departed into the copy-count write queue and frees the handle when that is zero (B6). The open-packet record then passes to the next packet, whose first copy reaches EW one cycle later at the earliest. A packet that made one copy needs no close write, and its handle is freed at close only if the copy was dropped.
+
+Dequeue pipeline
+----------------
+
+R is the cycle in which ``deq_req_valid`` and ``deq_req_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Cycle
+     - Stage
+     - Action
+   * - R
+     - request
+     - request register loads
+   * - R+1
+     - DQ
+     - queue-file read of head, next and count with the bypasses B1, B2 and B8 and the hand-off compare, head ← successor and count − 1 written, link read of the successor latched, head loaded into the descriptor address register
+   * - R+2
+     - 
+     - descriptor address latched, link data captured, the popped slot enters the recycle FIFO
+   * - R+3
+     - LR
+     - next ← link data when the read was valid, descriptor captured
+   * - R+4
+     - 
+     - response register loads with descriptor, queue, ``deq_rsp_last`` and ``deq_rsp_empty``, byte count − LENGTH written, copy-count read latched for a packet of several copies, or the handle sent to the free FIFO for a single copy
+   * - R+5
+     - OUT
+     - response at the port, count read captured
+   * - R+6
+     - CD
+     - count − 1 with B5 and B7, open-packet match (B6), write-back into the write queue, handle to the free FIFO at zero
+
+``deq_rsp_last`` is computed in R+4 from the count after the pop, updated by every EW and DQ of the same queue in R+2 to R+4. It is therefore 1 when the count after every copy written up to R+4 and every request taken up to R+3 is zero, as the interface states.
+
+In A0 the event register loads at the end of EW, so the event is at the port in T+1. A queue that was empty at EW is non-empty to DQ from T+2. A request whose DQ falls in T+1 for such a queue finds the hand-off register's queue, with was empty set, and is answered as empty. A0 never puts an event and a response with ``deq_rsp_last`` at 1 for one queue in the same cycle. A1 can, and the pair then means that the queue is non-empty.
+
+Hazards and stalls
+------------------
+
+These are every bypass and stall of the design. The protocol models check exactly these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Case
+     - Rule
+   * - B1
+     - DQ of a queue two cycles after its previous DQ, before LR has written next
+     - next comes from the link capture register, and the link read for the new successor is addressed from it in the same cycle. This loop is one cycle.
+   * - B2
+     - DQ in the HU cycle of the same queue when the queue held one at EW
+     - the hand-off slot becomes the new head after the pop
+   * - B3
+     - DQ reads link[s] in the cycle in which EW writes it
+     - the read takes the written slot
+   * - B4
+     - AR or AD of a queue that EW or DQ change in that cycle or the one before, and every cycle of a copy held in AD
+     - counts and tail are forwarded, and a held copy takes in each change once (decision 1)
+   * - B5
+     - departures of one handle in consecutive cycles
+     - CD takes the previous CD result. This loop is one cycle.
+   * - B6
+     - departure of the open packet before its close
+     - counted in the open-packet record, and at close the count written is admitted minus departed, zero freeing the handle
+   * - B7
+     - departure read of a count that is not yet in the array
+     - forwarded from the CD results in flight, the write queue and the close write
+   * - B8
+     - DQ in the EW cycle of the same queue when the queue held exactly one visible copy
+     - the EW slot becomes the new head after the pop
+   * - S1
+     - input buffer full while a packet's copies issue
+     - ``enq_ready`` low
+   * - S2
+     - free FIFO space below the handles that the pipelines can still deliver
+     - ``enq_ready`` and ``deq_req_ready`` low
+   * - S3
+     - register access to a group-table bank
+     - the access takes that bank's next lookup cycle
+   * - S4
+     - copy-count write queue of the close's bank full
+     - the close waits, and the next copy is held in AD
+   * - S5
+     - admitted copy with no slot in the recycle FIFO, the popped-slot buffer or the fresh count
+     - the copy is held in AD with the walk behind it, and no copy is dropped for want of a slot
+
+A DQ that pops a queue holding one visible copy and finds no B8 leaves it empty, and the stale head and next are never read, because the count is zero. While AD holds a copy, AR repeats its read in every cycle, so the copy behind it is never more than one cycle old. Only a copy that admission admits waits for a slot. A dropped copy passes.
+
+S2 counts one handle for every descriptor taken and not yet closed and one for every request taken and not yet past CD. Both ready outputs fall while the free FIFO's free entries, less that count, could not take the transfers accepted in the cycle after the decision. The free FIFO has 16 entries and takes up to three handles a cycle (a single-copy departure, a count at zero, a close with nothing left).
+
+Head and next priority
+~~~~~~~~~~~~~~~~~~~~~~
+
+One order decides every write of head and next, highest first:
+
+1. B8, the EW slot as new head after a pop.
+2. HU's head write, the hand-off slot of a copy written into an empty queue (decision 3 places it below B8).
+3. The pop's head ← successor, with the successor taken from the B2 hand-off slot, else the B1 link capture register, else the stored next.
+4. HU's next write, the hand-off slot of a copy written into a queue that held one.
+5. LR's next ← link data, only when the read was of a slot with a successor at DQ (a count of three or more before the pop) or was forwarded by B3.
+
+Descriptor and byte counts are written once per cycle as the stored value plus what EW enqueued minus what DQ and R+4 dequeued, so concurrent changes never overwrite each other. Tail is written by EW alone.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - head, next of one queue
+     - B8, HU, DQ pop, LR
+     - the priority order above
+   * - counts of one queue
+     - EW, DQ, the byte decrement at R+4
+     - one write of stored + enqueued − dequeued
+   * - profile of one queue, profile limits
+     - register write, AD
+     - the new value applies from the AD after the write, so before its response
+   * - queue window
+     - register read, any queue write
+     - the value at some cycle between the address handshake and the data (order free)
+   * - group-table bank
+     - register access, lookup
+     - the register access takes the cycle and the lookup waits one (S3)
+   * - one group entry
+     - register write, lookup of that group in flight
+     - the lookup keeps the entry that it read (old or new, never a mix)
+   * - link bank port A
+     - EW link write, free-list push
+     - EW, and the push uses port B or waits in the recycle FIFO
+   * - link bank port B
+     - DQ next read, free-list pop, free-list push
+     - DQ, then the pop, then the push
+   * - one link entry
+     - EW write, DQ read
+     - B3
+   * - descriptor slot
+     - EW write, DQ read
+     - never in one cycle, because a slot is freed only after its read is latched and is read at the earliest two cycles after its write
+   * - count bank port A
+     - close, write-back, zeroing
+     - through the bank's write queue in arrival order, writes to one handle merged, zeroing only before STATUS.INIT_DONE
+   * - one count entry
+     - departure read, pending writes
+     - B7, and B5 for consecutive departures
+   * - free FIFO
+     - single-copy departure, count at zero, close with nothing left
+     - all three taken in one cycle, order of returns free
+   * - ``event_`` port
+     - EW
+     - at most one event a cycle, since one copy is written a cycle
+   * - slot sources
+     - recycle FIFO, popped-slot buffer, fresh count
+     - in that order
+   * - ERROR bit
+     - hardware set, clearing write
+     - stays set
+   * - register port
+     - one write and one read held together
+     - either order (free), as the interface states
+
+Design decisions
+----------------
+
+The models and the second reading of the plan settled five rules that the design must follow.
+
+1. While a copy is held in AD, every EW and DQ change of its queue, the byte decrement at R+4 included, is applied to the copy's registered counts and tail exactly once (B4 extended). A long hold therefore never misses a write. Without it, a copy that read its queue as empty in AR and was held for a slot would, on release, have HU overwrite the head that the copy ahead of it had written.
+2. ``deq_rsp_empty`` says only that the request found nothing. ``deq_rsp_last`` is valid on every response and is the only indication that clears the scheduler's bit for a queue. A scheduler that cleared on an empty response could strand a copy written after the empty request was answered.
+3. B8 ranks above HU's head write. In A1 a dequeue in T+1 takes the hand-off slot by bypass, and a copy at EW in the same cycle must become the head.
+4. The A1 underflow flag is set only by a departure whose count read is zero and which B6 has not counted in the open-packet record. Every departure of the open packet reads zero in normal multicast traffic. A0 keeps the B6 match as a named net.
+5. Asserting ``rst_n`` releases every handle. The buffer manager must be reset with the block, or reclaim every handle that it had sent, before it sends again.
+
+Timing budgets
+--------------
+
+Figures are at the slow corner (1.08 V, 125 C). Path figures are the plan's estimates and are replaced by placed timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Derivation
+     - Figure
+   * - register-to-register window
+     - 7.8125 ns period − 0.23 ns setup uncertainty
+     - 7.58 ns
+   * - path delay after derate
+     - 7.58 ns / 1.05
+     - about 7.2 ns
+   * - scan flop cost
+     - scan mux on every path, setup of ``sg13g2_sdfrbpq_1``
+     - 0.18 ns, 0.34 ns
+   * - SRAM read into capture register
+     - 7.58 ns − 7.04 ns derated clock-to-output at worst, 7.58 − 6.68 at best
+     - 0.54 to 0.90 ns for wire, setup and skew
+   * - ``enq_``, ``free_`` inputs
+     - 7.8125 − 3.1 − 0.23
+     - 4.48 ns
+   * - ``deq_req_`` input
+     - 7.8125 − 3.5 − 0.23
+     - 4.08 ns
+   * - ``deq_rsp_`` outputs
+     - 7.8125 − 3.9 − 0.23
+     - 3.68 ns
+   * - ``event_``, ``free_`` outputs, ready outputs
+     - 7.8125 − 3.1 − 0.23, and 3.5 for ``deq_req_ready``
+     - 4.48 ns, 4.08 ns
+   * - ``s_axi_``
+     - 15.625 − 7.8 − 0.23
+     - 7.6 ns
+   * - queue-file read at DQ (estimate)
+     - 0.45 clock-to-output, 0.7 one-hot select from the request register, 2.0 and-or tree with its wire, 1.0 bypass priority, 1.2 wire to the link banks
+     - about 5.4 ns
+   * - AR (estimate)
+     - 0.45 clock-to-output, 0.7 select decode, 1.4 select fan-out for 51 bits (counts 37, tail 11, profile 3), 2.0 and-or tree
+     - about 4.6 ns
+   * - AD (estimate)
+     - 0.45, 1.0 forwarding, 1.3 compare of the 25-bit byte count, 1.0 decision and slot select, 0.5 wire to EW and the event register
+     - about 4.3 ns
+   * - B1 loop (estimate)
+     - capture register, 1.0 mm of wire, bypass priority, 1.0 mm back to the link address
+     - about 3.5 ns
+
+Every path must also carry the scan flop's cost, which leaves the DQ path about 1.3 ns in hand and AR and AD about 2 ns. The DQ head path and the AD decision path must keep at least 0.5 ns of slack in A0 for the A1 changes. A single-stage admission read, compare and decision came to about 8.3 ns against 7.58, which is why admission is split into AR and AD.
+
+A port's register sits beside its pins, except the event register, which sits beside AD so that A1 can load it from the AD decision. Its wire to the south pins then has the 4.48 ns of the event budget.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 62% utilization, spare cells and macros included, and is fixed from measured area at RTL freeze. The figures below are the plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - macros
+     - 1.82 mm2
+   * - standard cells with 2% spares (estimate)
+     - 3.2 to 3.4 mm2
+   * - placed area (estimate)
+     - 5.0 to 5.2 mm2
+   * - core area at 62%
+     - 8.06 to 8.39 mm2
+   * - core at 2:1 (estimate)
+     - 4,016 × 2,008 um to 4,096 × 2,048 um
+   * - working core for trial placement
+     - 4,100 × 2,050 um
+
+The 18 macros are 8.4 mm wide end to end, more than the free edges can hold. They stand rotated, 220 um wide, in columns along the north edge, with the twelve 512x16 macros stacked two to a column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Columns, west to east
+     - Macros
+     - Heights
+   * - 1, 2
+     - descriptor high bank 0, descriptor low banks 0 and 1
+     - 685, 846 um
+   * - 3, 4
+     - link banks 0 and 1, descriptor high bank 1
+     - 846, 685 um
+   * - 5, 6
+     - descriptor high bank 2, link banks 2 and 3
+     - 685, 846 um
+   * - 7, 8
+     - descriptor low banks 2 and 3, descriptor high bank 3
+     - 846, 685 um
+   * - 9, 10
+     - copy-count banks 0 and 1, copy-count banks 2 and 3
+     - 846, 846 um
+
+The two columns of each pair face each other across a vertical channel of 100 um that opens south toward the logic, and the pairs stand 40 um apart back to back. The block of columns is 10 × 219.77 + 5 × 100 + 4 × 40 = 2,858 um wide and 846 um deep, and it keeps 40 um from the north and east core edges. Each channel holds its macros' capture registers, address and write-data registers and hold buffers, and is a placement region for those cells alone, so that the placer does not fill it with other logic. Channel wiring runs south on Metal2 and Metal4, and Metal5 crosses the macros. The group table stands at the upper west edge, its two macros rotated and stacked (191 × 874 um), 40 um from the core edge, with pins east toward the replicator.
+
+The queue file takes the centre, under the link and descriptor columns. The enqueue input and replicator sit at the south-west behind the buffer manager's pins, and the dequeue unit at the south-east behind the scheduler's pins. The copy-count columns stand at the east end above the dequeue unit, and its free FIFO feeds the free pins at the east end of the buffer manager's group. The register file and the AXI4-Lite slave sit at the west. Trial placement checks this arrangement against congestion before the outline is frozen.
+
+Pins
+~~~~
+
+Every data interface is on the south edge, on Metal4, and AXI4-Lite, clocks, resets and scan are on the lower half of the west edge, on Metal3. Each group is centred in front of its unit. This order is the block's own and is handed to chip integration with the pin-order view, so that the buffer manager's and scheduler's facing pins follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Order (south from west to east, west from south to north)
+   * - south
+     - ``enq_valid``, ``enq_ready``, ``enq_data[0]`` to ``enq_data[63]``, ``free_valid``, ``free_ready``, ``free_handle[0]`` to ``free_handle[10]``, ``event_valid``, ``event_queue`` from bit 0, ``deq_req_valid``, ``deq_req_ready``, ``deq_req_queue`` from bit 0, ``deq_rsp_valid``, ``deq_rsp_last``, ``deq_rsp_empty``, ``deq_rsp_queue`` from bit 0, ``deq_rsp_data[0]`` to ``deq_rsp_data[47]``
+   * - west
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, then the AXI4-Lite write address, write data, write response, read address and read data channels in that order
+
+At 256 queues the south edge has 157 pins and the west edge 152, so neither edge is short of room.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells take Metal1 rails. TopMetal1 and TopMetal2 straps cover the whole core, and the block's supply pins are on TopMetal2. The rotated macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run east to west, parallel to Metal5, so a Metal5 strap cannot cross them. Each pin therefore gets a Metal5 strap laid along it with a via array, and TopMetal1 crosses those straps. ``VDDARRAY!`` is tied to VDD. Signals use Metal1 to Metal5, and Metal5 is used for supply only over the macros.
+
+Static IR drop is at most 3% on each rail, measured on the block from its supply pins. The chip's own drop to those pins adds to it and is budgeted by the chip. Strap width and pitch start from the kit's defaults and are set by the first IR analysis.
+
+Test
+----
+
+Every flop is replaced by a scan flop after floorplanning. Sixteen chains are stitched by placement after global placement, chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, none ending on a synchronizer's first stage. Chains 0 to 14 are balanced to within one flop. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and the queue file has one for each queue. ``scan_en`` gets a buffer tree. Shift runs at 25 MHz in the shift mode.
+
+Spare cells
+-----------
+
+Spare cells make up about 2% of the standard-cell area, in clusters of one fixed mix. A cluster holds two scan flops, already on a clock leaf and in a chain, four mux2, three nand2, three nor2, two inverters, two xnor2, an and2, an or2 and an a21oi. That is 19 cells and 310 um2 at drive strength 1. At 3.4 mm2 of cells, 2% gives about 218 clusters (estimate).
+
+No logic may lie more than 200 um from a cluster. A square grid meets that with a pitch of up to 280 um. Spreading the 218 clusters over the 5.8 mm2 of the core outside the macros gives a pitch of about 165 um, so the farthest cell is about 115 um from a cluster. Each channel gets clusters of its own at the grid's rows, because its registers lie up to 850 um north of the logic area. Spares are placed after global placement with their inputs tied.
+
+A1 respin
+---------
+
+A1 ships alongside A0 for the scheduler's next stepping and makes two changes. Each uses at most 30 gates, all taken from spares and routed on Metal1 and above, with no instance added or moved. Each is a script on the routed A0 database, proved equivalent to the patched RTL and signed off again at the same targets. An XOR of the A0 and A1 GDS must show no change on any layer below Metal1.
+
+1. A copy enqueued to an empty queue raises its event in T, the cycle of the tail write, by loading the event register from the AD decision. A dequeue of that queue in T+1 takes its head from the hand-off register, where A0 answers empty. A copy written into an empty queue in T is then visible to a request in T or later.
+2. A sticky copy-count underflow flag in ERROR bit 2, set as decision 4 states, readable and write-one-to-clear like the other error bits. Its flop is a spare scan flop, which keeps its clock leaf and its place in its chain.
+
+A0 keeps the following for A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item in A0
+     - A0 use
+     - A1 use
+   * - hand-off register and its compare with the DQ queue, as named nets
+     - B2 and the empty answer
+     - head bypass for a DQ in T+1
+   * - AD decision (admit, was empty, queue), as named nets
+     - EW registers
+     - event register input
+   * - event register placed beside AD
+     - loaded from EW
+     - loaded from AD
+   * - B6 match, as a named net
+     - open-packet count
+     - qualifies the underflow flag
+   * - ERROR bit 2, reserved and read as a tied-low net
+     - reads 0
+     - the flag
+   * - 0.5 ns of slack on the DQ head path and the AD decision path
+     - reserve
+     - the added gates
+
+Verification
+------------
+
+The protocol models run the pipeline cycle by cycle at the smallest size at which requests collide (``make model``). The messages model checks the interface's messages (events, requests, responses with their last and empty flags, handle returns) against a scheduler and a buffer manager. The pipeline model has every table and only the bypasses and stalls listed above, with switches for the A1 event timing and for each decision. The models check ownership of slots and handles, data, order and deadlock, and each counterexample they gave becomes a testbench case.
+
+The self-checking testbench is written from this document and the IOWA-MQM interface, by an engineer other than the RTL's author. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - workload
+     - sustained one copy enqueued and one descriptor dequeued a cycle (FIGURE enqueued_per_cycle, FIGURE dequeued_per_cycle), after a phase that leaves every free slot on the free lists, and activity for power
+   * - hazards
+     - enqueue and dequeue of one queue at depths 0 to 3 in every relative cycle from −3 to +3, and copies held in AD for long times
+   * - multicast
+     - pruning, hairpin, copy order, edit pointers, departures of the open packet, and no underflow on normal traffic
+   * - departures
+     - departures of one packet at spacings of 1 to 6 cycles
+   * - count_banks
+     - handles in order and all handles in one bank, every handle returned once, the rate reported
+   * - free_stall
+     - ``free_ready`` low for 5,000 cycles under multicast overload, then released
+   * - full_slots
+     - every one of the 2,048 slots taken, with walks held for a slot
+   * - resets
+     - each reset alone and both together at their minimum length, from a random start state, in mid-traffic and in each cycle of a register access, an access in the first cycle after each reset ends, and a buffer-manager model whose handle pool persists across the core reset
+   * - registers
+     - every register, the queue windows and the group table over AXI4-Lite
+
+A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, run beside the testbench.
+
+Estimates and status
+--------------------
+
+These are the plan's estimates. Trial synthesis and placement replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Estimate
+   * - instances at 256 queues
+     - about 105,000
+   * - standard-cell area
+     - 3.2 to 3.4 mm2
+   * - core outline
+     - 4,100 × 2,050 um
+   * - slack on DQ, AR and AD at the slow corner
+     - about 1.3, 2 and 2 ns before the 0.5 ns reserve
+   * - spare clusters
+     - about 218
+
+This document was checked only for reStructuredText syntax. The RTL, the testbench, the models and the flow are being written from it, and none of the figures above has been measured.
+
+Measured results
+~~~~~~~~~~~~~~~~
+
+This section is filled from the runs recorded in runs/. No run has been recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - Measured
+   * - instances
+     - about 105,000
+     - not yet run
+   * - core outline
+     - 2:1 at 62%
+     - not yet run
+   * - worst setup slack, func, slow
+     - ≥ 0
+     - not yet run
+   * - worst hold slack, func, fast
+     - ≥ 0
+     - not yet run
+   * - slack on the DQ head and AD decision paths
+     - ≥ 0.5 ns
+     - not yet run
+   * - static IR drop, each rail
+     - ≤ 3%
+     - not yet run
+   * - enqueued and dequeued per cycle
+     - 1.0
+     - not yet run
