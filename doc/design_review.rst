@@ -1,0 +1,93 @@
+IOWA-MQM design review record
+=============================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (areas and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then corrected. Findings R1 to R10 come from that review. Findings R11 to R15 come from a later reading of the corrected plan, and the IOWA-MQM specification fixes them as its design decisions 1 to 5.
+
+No finding was set aside. The review did not cover the register map, the timing of the scan shift mode or the A1 patch scripts in detail, because the plan left those to the design. Later work that changes the architecture is reviewed the same way and added here.
+
+Queue q, slots and cycles below follow the pipeline tables of the specification (T is the EW cycle of a copy, R the cycle of a request).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - q holds one copy. A second copy for q is at EW in the same cycle as a DQ of q. The DQ takes the stale next as head, EW and DQ both write the count, and HU then writes next instead of head, so a copy is lost or a stale slot is sent. In a second case q holds two, the DQ reads link[tail] before it is written, AD sees one copy and skips the link write, and HU and LR both write next in R+3.
+     - critical
+     - B8 added (the EW slot becomes head after the pop). One priority order for head and next, in which LR writes next only for a valid read. Counts are written once a cycle as stored + enqueued − dequeued.
+     - pipeline model, bench run hazards (depths 0 to 3, every relative cycle from −3 to +3)
+   * - R2
+     - Live handles share one copy-count bank. Write-backs come every cycle and closes every second cycle, so port A is asked for 1.5 writes a cycle, the write buffer overflows, a decrement is lost and the handle never returns.
+     - major
+     - Banks by handle[1:0], a four-entry write queue per bank that merges writes to one handle, S4 holding the close while the queue is full. The specification states the rate left when handles crowd one bank.
+     - bench run count_banks, handle ownership in the pipeline model
+   * - R3
+     - Copies of one packet leave two cycles apart. The first CD writes the count at the edge that latches the second read on port B, which reads the old or an undefined word. B5 covers only consecutive cycles, so the handle leaks or is freed early.
+     - major
+     - B7 forwards every count read from every write not yet in the array (CD results in flight, the write queue, the close write).
+     - bench run departures (spacings 1 to 6), pipeline model
+   * - R4
+     - q holds one copy. A DQ sets the last flag, a new copy for q is written and its event reaches the port before the response with last at 1. A scheduler that sets its bit on the event and clears it on the last flag strands the new copy.
+     - major
+     - ``deq_rsp_last`` is taken from the count after the cycle in which the response register loads, that cycle's EW included. An event and a last flag for one queue in one cycle mean non-empty.
+     - the testbench's scheduler model in every run, on A0 and on the A1 RTL
+   * - R5
+     - Each free list can pop only every second cycle. Slots counted up from reset all start in bank 0, so once every free slot is on one list, enqueue runs at about 0.64 copies a cycle with slots to spare.
+     - major
+     - Banks by slot[1:0], two free lists that take pushes and pops alternately whatever the bank, and a four-entry popped-slot buffer.
+     - bench run workload after a phase that fills all 2,048 slots and drains them (FIGURE enqueued_per_cycle)
+   * - R6
+     - ``free_ready`` is held low. S2 stops transfers, but up to six packets already in the input stages still reach AD, are dropped and find no free FIFO entry, so handles are lost. With all 2,048 slots taken, a walk reaches AD with no slot. The free FIFO can be offered three handles in one cycle.
+     - major
+     - S2 is a credit for every handle that the pipelines can still deliver. S5 holds the walk in AD when no slot is free, so no copy is dropped for want of one. The free FIFO takes three handles a cycle.
+     - bench runs free_stall and full_slots
+   * - R7
+     - AD read the queue file through the 256-way mux (about 6.1 ns with a select fan-out of 1.4 ns), then compared a 25-bit byte count (1.3 ns) and decided, about 8.3 ns against 7.58 ns at the slow corner before the 0.5 ns kept for A1.
+     - critical
+     - Admission split into AR (read, registered after the mux) and AD (forwarding, compare, decision). The A1 event source moves with AD, and the event register sits beside it.
+     - layout run, placed timing of AR and AD at the slow corner with the 0.5 ns reserve
+   * - R8
+     - ``axi_rst_n`` falls just before the ``clk`` edge that takes a group-table write, so the register file captures a half-cleared request. ``rst_n`` falls after the slave took a read address, and the read data never comes. ``rst_n`` falls inside a macro's hold window, and its write enable, address and data change inside it.
+     - major
+     - Both resets synchronized for assertion and release, so every flop and macro input changes only at a clock edge. The slave answers a held access with SLVERR when the core enters reset.
+     - bench run resets (each cycle of a register access and of a group-table access), reset paths in sign-off timing
+   * - R9
+     - The first floorplan's four macro groups do not fit a core of about 4,100 × 2,050 um. The north row and the east column collide at the corner by 27 to 147 um, and the placed-area estimate of 4.4 to 5.0 mm2 makes the core smaller still.
+     - critical
+     - Every macro rotated into columns along the north edge, 512x16 macros stacked in pairs, columns facing in pairs across 100 um channels that open south, the group table at the upper west edge, one spacing rule.
+     - layout run (trial placement with its congestion map and picture), the CI floorplan check of macro orientation, keep-outs and pin sides
+   * - R10
+     - After rotation the macros' Metal4 supply pins run east to west, parallel to Metal5, so Metal5 straps cannot cross them and TopMetal1 cannot reach them. Every rotated macro is unpowered.
+     - major
+     - A Metal5 strap along each rotated macro's supply pin with a via array, crossed by TopMetal1. ``VDDARRAY!`` tied to VDD.
+     - sign-off grid and IR checks at the first full pass, the power grid check in CI
+   * - R11
+     - A copy held in AD by S5 outlives the B4 forwarding window. q is empty, one slot is free, and copies X then Y arrive for q. X takes the slot. Y read q as empty in AR and is held. When a slot frees, Y still sees q as empty, HU writes Y over the head, and X is lost.
+     - critical
+     - Decision 1. While a copy is held in AD, every EW and DQ change of its queue is applied to its registered counts and tail exactly once.
+     - long holds in the pipeline model, bench run hazards
+   * - R12
+     - A late empty response cancels a newer event. q holds one copy, requests for q come in cycles 0 and 2, and a copy is written in cycle 4. A scheduler that clears its bit on ``deq_rsp_empty`` clears it after the event and strands the queue.
+     - major
+     - Decision 2. ``deq_rsp_empty`` says only that the request found nothing, and ``deq_rsp_last``, valid on every response, is the only clearing indication.
+     - messages model, bench run hazards
+   * - R13
+     - In A1 a DQ in T+1 takes the hand-off slot by bypass. If another copy of q is at EW in that cycle, B8 and HU's head write both write head, and the plan gave no priority.
+     - major (A1)
+     - Decision 3. B8 ranks above HU's head write.
+     - A1 switch of the pipeline model
+   * - R14
+     - A departure of the open packet reads a count of zero, because the count is written only at close. A1's underflow flag would be set by ordinary multicast traffic.
+     - major (A1)
+     - Decision 4. The flag is set only by a departure that reads zero and that B6 has not counted, and A0 keeps the B6 match as a named net.
+     - pipeline model, bench run multicast (departures before close, flag stays clear)
+   * - R15
+     - ``rst_n`` alone discards every live handle, and the plan gave the buffer manager no rule to recover them, so the handle pool shrinks with each reset.
+     - major
+     - Decision 5. Asserting ``rst_n`` releases every handle, and the buffer manager must be reset with the block or reclaim every handle that it had sent.
+     - bench run resets, with a buffer-manager model whose handle pool persists across the reset
