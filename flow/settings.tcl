@@ -1,0 +1,158 @@
+# design and build
+set design iowa_mqm
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc_func $::env(SDC_FUNC)
+set synth_netlist $build_dir/synth/synth.v
+if {[info exists ::env(SYNTH_NETLIST)]} {
+  set synth_netlist $::env(SYNTH_NETLIST)
+}
+
+# libraries
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+if {[info exists ::env(SRAM_DIR)]} {
+  set sram_dir $::env(SRAM_DIR)
+}
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set lef_files [list $tech_lef $cell_lef]
+foreach master $sram_masters {
+  lappend lef_files $sram_dir/lef/$master.lef
+}
+
+set corners {slow fast}
+set lib_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set lib_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend lib_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend lib_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# the clock gates are instantiated by hand and stay as they are
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+
+set site CoreSite
+set tie_low_cell {sg13g2_tielo L_LO}
+set tie_high_cell {sg13g2_tiehi L_HI}
+
+# timing
+set ocv_derate 0.05
+set setup_margin 0.0
+set hold_margin 0.1
+
+# floorplan: outline
+set core_utilization 0.62
+set core_aspect 2.0
+set core_space 10.0
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set tree_repair_growth 0.15
+set spare_share 0.02
+
+# the outline is fixed at RTL freeze: {core width, core height} in um, empty until then
+set frozen_core {}
+
+# floorplan: macros
+set macro_edge_space 40.0
+set macro_channel 100.0
+set macro_pair_space 40.0
+set macro_stack_space 40.0
+set macro_halo 2.0
+
+# kinds by master and instance path; banks are numbered by the path's last index
+set macro_kinds {
+  group_table     RM_IHPSG13_1P_512x32_c2_bm_bist {.}
+  descriptor_high RM_IHPSG13_2P_512x32_c2_bm_bist {.}
+  descriptor_low  RM_IHPSG13_2P_512x16_c2_bm_bist {desc}
+  link            RM_IHPSG13_2P_512x16_c2_bm_bist {link}
+  copy_count      RM_IHPSG13_2P_512x16_c2_bm_bist {count|copy}
+}
+
+# columns west to east along the north edge, top to bottom in each, with the side the pins face
+set macro_columns {
+  {group_table:0 group_table:1}         east
+  {descriptor_high:0}                   east
+  {descriptor_low:0 descriptor_low:1}   west
+  {link:0 link:1}                       east
+  {descriptor_high:1}                   west
+  {descriptor_high:2}                   east
+  {link:2 link:3}                       west
+  {descriptor_low:2 descriptor_low:3}   east
+  {descriptor_high:3}                   west
+  {copy_count:0 copy_count:1}           east
+  {copy_count:2 copy_count:3}           west
+}
+
+# floorplan: pins
+set pin_layer(south) Metal2
+set pin_layer(west) Metal3
+set pin_span(south) {0.06 0.94}
+set pin_group_gap 8
+
+# power grid
+set rail_width 0.44
+set top1_width 2.2
+set top1_pitch 75.6
+set top1_offset 13.6
+set top2_width 2.2
+set top2_pitch 75.6
+set top2_offset 13.6
+set macro_supply_pins {VDD! VDDARRAY! VSS!}
+
+# placement
+set place_density 0.66
+set spare_cluster {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_mux2_1    4
+  sg13g2_nand2_1   3
+  sg13g2_nor2_1    3
+  sg13g2_inv_1     2
+  sg13g2_xnor2_1   2
+  sg13g2_and2_1    1
+  sg13g2_or2_1     1
+  sg13g2_a21oi_1   1
+}
+set spare_reach 200.0
+set scan_chains(clk) 15
+set scan_chains(axi_clk) 1
+set scan_enable_port scan_en
+
+# routing
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+set min_signal_route_layer Metal2
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# libraries and timing set-up for each stage
+proc read_libraries {} {
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc set_timing_context {{propagated 0}} {
+  read_sdc $::sdc_func
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform_dir/setRC.tcl
+  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
+  set_timing_derate -late [expr {1.0 + $::ocv_derate}]
+  set_dont_use $::dont_use_cells
+}
