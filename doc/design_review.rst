@@ -55,7 +55,7 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
      - ``axi_rst_n`` falls just before the ``clk`` edge that takes a group-table write, so the register file captures a half-cleared request. ``rst_n`` falls after the slave took a read address, and the read data never comes. ``rst_n`` falls inside a macro's hold window, and its write enable, address and data change inside it.
      - major
      - Both resets synchronized for assertion and release, so every flop and macro input changes only at a clock edge. The slave answers a held access with SLVERR when the core enters reset.
-     - bench run resets (each cycle of a register access and of a group-table access), reset paths in sign-off timing
+     - bench run resets (each cycle of a register access and of a group-table access), recovery and removal of the synchronized resets in sign-off timing
    * - R9
      - The first floorplan's four macro groups do not fit a core of about 4,100 × 2,050 um. The north row and the east column collide at the corner by 27 to 147 um, and the placed-area estimate of 4.4 to 5.0 mm2 makes the core smaller still.
      - critical

@@ -41,7 +41,7 @@ The slave passes each register access to the register file with a four-phase han
 Resets
 ------
 
-Both resets are active low. Each passes through its own two-stage synchronizer (``iowa_reset_sync``) on its own clock, for assertion as well as release. Every flop and every SRAM input behind a reset therefore changes only at a clock edge, and a reset never catches a macro or the other domain between edges. The clocks run during reset. Flops take the synchronized reset as a synchronous reset. A flop behind a clock gate is cleared only while its gate is open, so the enable of every gate includes the reset of its domain.
+Both resets are active low. Each passes through its own two-stage synchronizer (``iowa_reset_sync``) on its own clock, for assertion as well as release. Every flop and every SRAM input behind a reset therefore changes only at a clock edge, and a reset never catches a macro or the other domain between edges. The clocks run during reset. Flops take the synchronized reset on their asynchronous clear. Because it changes only just after a clock edge, it is timed for recovery and removal like a data path, and a flop behind a closed clock gate is cleared as well.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ Every port is registered at the block boundary. Signal meanings are given in the
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - shift mode only
 
-The scheduler never names one queue in two consecutive cycles. The head update loop (B1) is closed for a queue named again two cycles after its last dequeue, and a third dequeue of one queue in three cycles cannot have its next slot in time. The IOWA-MQM interface, section Dequeue requests, must state this rule. A request that breaks it is answered as empty (``deq_rsp_empty`` at 1), leaves the queue unchanged and has a valid ``deq_rsp_last``.
+The scheduler never names one queue in two consecutive cycles. The head update loop (B1) is closed for a queue named again two cycles after its last dequeue. A dequeue in the very next cycle would need the new next slot before the link read that finds it has returned. The IOWA-MQM interface, section Dequeue requests, must state this rule. A request that breaks it is answered as empty (``deq_rsp_empty`` at 1), leaves the queue unchanged and has a valid ``deq_rsp_last``.
 
 Registers
 ---------
@@ -261,7 +261,7 @@ Read timing
    At the slow corner the macros' clock-to-output is 6.36 to 6.70 ns, or up to 7.04 ns with the 5% derate, against a 7.58 ns window. Every read data output therefore goes straight into a capture register beside the macro, inside the wrapper. A read whose address is latched at the end of cycle N is usable in cycle N+2. No logic sits between a macro output and its capture register.
 
 Hold
-   Address, data and enable setup at the macros are negative, but hold is 0.3 to 1.4 ns at the slow corner. Every macro input is driven from a register beside the macro through hold buffers sized at the slow corner and checked at the fast one. ``A_DLY`` and ``B_DLY`` are tied to 1.
+   Address, data and enable setup at the macros are negative, but hold is 0.3 to 1.4 ns at the slow corner. Every macro input gets hold buffers, sized at the slow corner and checked at the fast one. Their delay is paid for by the negative setup, except on the DQ path to the link addresses, whose long wire already gives most of the hold. ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 Banking
    Banks are chosen by the low bits of slot, handle or group, so that slots counted up from reset and handles handed out in order spread over every bank.
@@ -270,7 +270,7 @@ Slots
    A slot is freed at the end of R+2, after its descriptor read has been latched, and enters the recycle FIFO. With the recycle FIFO, one enqueue and one dequeue per cycle need no free-list access. A free list takes a pop only when enqueues outpace dequeues and a push only in the opposite case. A free list is a stack linked through the link memory, and a pop's new head is known only two cycles after its read. There are therefore two lists, which take pushes and pops alternately whatever bank a slot is in, and the four-entry popped-slot buffer covers a pop that waits a cycle for port B of its bank. A push uses port A of its bank, or port B when the EW link write holds port A, and waits in the recycle FIFO while both are busy.
 
 Copy counts
-   Packets that made one copy never touch the copy-count memory, so closes come at most every second cycle. Port B of a count bank takes departure reads. Port A takes close writes, write-backs and the zeroing sweep through a four-entry write queue for each bank, which merges writes to one handle and drains one entry a cycle. A write-back always fits, because the queue drains before it fills in the same cycle. A close waits (S4) while its bank's queue is full. The decrement to zero is written, so that a later departure of a freed handle reads zero.
+   Packets that made one copy never touch the copy-count memory, so closes come at most every second cycle. Port B of a count bank takes departure reads. Port A takes close writes, write-backs and the zeroing sweep through a four-entry write queue for each bank, which merges writes to one handle and drains one entry a cycle. A close waits (S4) while its bank's queue is full. A write-back is never refused, because at most one arrives a cycle and the queue drains one entry in that same cycle. The decrement to zero is written, so that a later departure of a freed handle reads zero.
 
    When live handles are spread over the banks, each bank sees a quarter of the writes and the rate is one copy a cycle. When every live handle sits in one bank, that bank's port A carries one write for each departure and one for each close. Packets of m copies then flow at m / (m + 1) copies a cycle, which is 2/3 for two copies and 16/17 for sixteen. Writes that merge raise the rate.
 
@@ -352,7 +352,7 @@ R is the cycle in which ``deq_req_valid`` and ``deq_req_ready`` are both high.
      - CD
      - count − 1 with B5 and B7, open-packet match (B6), write-back into the write queue, handle to the free FIFO at zero
 
-``deq_rsp_last`` is computed in R+4 from the count after the pop, updated by every EW and DQ of the same queue in R+2 to R+4. It is therefore 1 when the count after every copy written up to R+4 and every request taken up to R+3 is zero, as the interface states.
+``deq_rsp_last`` is computed in R+4 from the count after the pop, updated by every EW and DQ of the same queue in R+2 to R+4. It is therefore 1 when the count after every copy written up to R+4 and every request taken up to R+3 is zero, as the interface states. A request for a queue at or above NUM_QUEUES reads no queue, and its response has ``deq_rsp_empty`` and ``deq_rsp_last`` both at 1.
 
 In A0 the event register loads at the end of EW, so the event is at the port in T+1. A queue that was empty at EW is non-empty to DQ from T+2. A request whose DQ falls in T+1 for such a queue finds the hand-off register's queue, with was empty set, and is answered as empty. A0 never puts an event and a response with ``deq_rsp_last`` at 1 for one queue in the same cycle. A1 can, and the pair then means that the queue is non-empty.
 
@@ -490,10 +490,10 @@ Where requests meet
 Design decisions
 ----------------
 
-The models and the second reading of the plan settled five rules that the design must follow.
+A later reading of the plan settled five rules that the design must follow. The IOWA-MQM design review record gives the failing case behind each.
 
 1. While a copy is held in AD, every EW and DQ change of its queue, the byte decrement at R+4 included, is applied to the copy's registered counts and tail exactly once (B4 extended). A long hold therefore never misses a write. Without it, a copy that read its queue as empty in AR and was held for a slot would, on release, have HU overwrite the head that the copy ahead of it had written.
-2. ``deq_rsp_empty`` says only that the request found nothing. ``deq_rsp_last`` is valid on every response and is the only indication that clears the scheduler's bit for a queue. A scheduler that cleared on an empty response could strand a copy written after the empty request was answered.
+2. ``deq_rsp_empty`` says only that the request found nothing. ``deq_rsp_last`` is valid on every response and is the only indication that clears the scheduler's bit for a queue. A scheduler that cleared its bit on an empty response could strand a copy written while that response was on its way.
 3. B8 ranks above HU's head write. In A1 a dequeue in T+1 takes the hand-off slot by bypass, and a copy at EW in the same cycle must become the head.
 4. The A1 underflow flag is set only by a departure whose count read is zero and which B6 has not counted in the open-packet record. Every departure of the open packet reads zero in normal multicast traffic. A0 keeps the B6 match as a named net.
 5. Asserting ``rst_n`` releases every handle. The buffer manager must be reset with the block, or reclaim every handle that it had sent, before it sends again.
@@ -683,7 +683,7 @@ A0 keeps the following for A1.
 Verification
 ------------
 
-The protocol models run the pipeline cycle by cycle at the smallest size at which requests collide (``make model``). The messages model checks the interface's messages (events, requests, responses with their last and empty flags, handle returns) against a scheduler and a buffer manager. The pipeline model has every table and only the bypasses and stalls listed above, with switches for the A1 event timing and for each decision. The models check ownership of slots and handles, data, order and deadlock, and each counterexample they gave becomes a testbench case.
+The protocol models run the pipeline cycle by cycle at the smallest size at which requests collide (``make model``). The messages model checks the interface's messages (events, requests, responses with their last and empty flags, handle returns) against a scheduler and a buffer manager. The pipeline model has every table and only the bypasses and stalls listed above, with switches for the A1 event timing and for each decision. The models check ownership of slots and handles, data, order and deadlock, and each counterexample that they give becomes a testbench case.
 
 The self-checking testbench is written from this document and the IOWA-MQM interface, by an engineer other than the RTL's author. Its runs are:
 
