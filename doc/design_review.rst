@@ -29,13 +29,13 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
    * - R3
      - Copies of one packet leave two cycles apart. The first CD writes the count at the edge that latches the second read on port B, which reads the old or an undefined word. B5 covers only consecutive cycles, so the handle leaks or is freed early.
      - major
-     - B7 forwards every count read from every write not yet in the array (CD results in flight, the write queue, the close write).
+     - B7 forwards each count read from all writes not yet in the array (CD results in flight, the write queue, the close write).
      - bench run departures (spacings 1 to 6), pipeline model
    * - R4
      - q holds one copy. A DQ sets the last flag, a new copy for q is written and its event reaches the port before the response with last at 1. A scheduler that sets its bit on the event and clears it on the last flag strands the new copy.
      - major
      - ``deq_rsp_last`` is taken from the count after the cycle in which the response register loads, that cycle's EW included. An event and a last flag for one queue in one cycle mean non-empty.
-     - the testbench's scheduler model in every run, on A0 and on the A1 RTL
+     - the testbench's scheduler model in all runs, on A0 and on the A1 RTL
    * - R5
      - Each free list can pop only every second cycle. Slots counted up from reset all start in bank 0, so once every free slot is on one list, enqueue runs at about 0.64 copies a cycle with slots to spare.
      - major
@@ -44,7 +44,7 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
    * - R6
      - ``free_ready`` is held low. S2 stops transfers, but up to six packets already in the input stages still reach AD, are dropped and find no free FIFO entry, so handles are lost. With all 2,048 slots taken, a walk reaches AD with no slot. The free FIFO can be offered three handles in one cycle.
      - major
-     - S2 is a credit for every handle that the pipelines can still deliver. S5 holds the walk in AD when no slot is free, so no copy is dropped for want of one. The free FIFO takes three handles a cycle.
+     - S2 is a credit for the handles that the pipelines can still deliver. S5 holds the walk in AD when no slot is free, so no copy is dropped for want of one. The free FIFO takes three handles a cycle.
      - bench runs free_stall and full_slots
    * - R7
      - AD read the queue file through the 256-way mux (about 6.1 ns with a select fan-out of 1.4 ns), then compared a 25-bit byte count (1.3 ns) and decided, about 8.3 ns against 7.58 ns at the slow corner before the 0.5 ns kept for A1.
@@ -59,10 +59,10 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
    * - R9
      - The first floorplan's four macro groups do not fit a core of about 4,100 × 2,050 um. The north row and the east column collide at the corner by 27 to 147 um, and the placed-area estimate of 4.4 to 5.0 mm2 makes the core smaller still.
      - critical
-     - Every macro rotated into columns along the north edge, 512x16 macros stacked in pairs, columns facing in pairs across 100 um channels that open south, the group table at the upper west edge, one spacing rule.
+     - All macros rotated into columns along the north edge, 512x16 macros stacked in pairs, columns facing in pairs across 100 um channels that open south, the group table at the upper west edge, one spacing rule.
      - layout run (trial placement with its congestion map and picture), the CI floorplan check of macro orientation, keep-outs and pin sides
    * - R10
-     - After rotation the macros' Metal4 supply pins run east to west, parallel to Metal5, so Metal5 straps cannot cross them and TopMetal1 cannot reach them. Every rotated macro is unpowered.
+     - After rotation the macros' Metal4 supply pins run east to west, parallel to Metal5, so Metal5 straps cannot cross them and TopMetal1 cannot reach them. No rotated macro is powered.
      - major
      - A Metal5 strap along each rotated macro's supply pin with a via array, crossed by TopMetal1. ``VDDARRAY!`` tied to VDD.
      - sign-off grid and IR checks at the first full pass, the power grid check in CI

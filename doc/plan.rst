@@ -12,7 +12,7 @@ The buffer manager hands over one stored-packet descriptor per cycle on the enqu
 
 The scheduler asks for a descriptor by queue number. The dequeue unit pops the queue's head, reads the descriptor and sends it exactly five cycles after the request. For a packet that made several copies, it then decrements the packet's copy count. The handle goes back to the buffer manager through the free FIFO when the count reaches zero, or at once for a packet that made one copy.
 
-The queue file holds head, next, tail, descriptor count, byte count and profile number for every queue. Enqueue, dequeue and the register port read and write it in the same cycle, so it is built from flops rather than SRAM. The sustained rate is one copy enqueued and one descriptor dequeued in every cycle, and it does not depend on the number of queues.
+The queue file holds head, next, tail, descriptor count, byte count and profile number for each queue. Enqueue, dequeue and the register port read and write it in the same cycle, so it is built from flops rather than SRAM. The sustained rate is one copy enqueued and one descriptor dequeued in every cycle, and it does not depend on the number of queues.
 
 Clocks
 ------
@@ -28,7 +28,7 @@ Clocks
    * - clk
      - ``clk``
      - 7.8125 ns (128 MHz)
-     - every unit except the AXI4-Lite slave
+     - all units but the AXI4-Lite slave
    * - axi_clk
      - ``axi_clk``
      - 15.625 ns (64 MHz)
@@ -110,7 +110,7 @@ Modes
      - ``scan_en`` = 1, ``test_mode`` = 1
      - both 40 ns (25 MHz)
 
-``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate, so every gate is open while the chains shift.
+``scan_en`` drives the scan enable of the scan flops and the test enable of the clock gates, so all gates are open while the chains shift.
 
 Ports
 -----
@@ -172,7 +172,7 @@ The scheduler never names one queue in two consecutive cycles. The head update l
 Registers
 ---------
 
-The register map, with every field and reset value, is in the IOWA-MQM interface, section Register map. Every register sits in the clk domain, in the register file. ERROR bit 2 is reserved in A0 for the A1 underflow flag, and its read path takes a tied-low net that A1 reconnects.
+The register map, with its fields and reset values, is in the IOWA-MQM interface, section Register map. The registers sit in the clk domain, in the register file. ERROR bit 2 is reserved in A0 for the A1 underflow flag, and its read path takes a tied-low net that A1 reconnects.
 
 Queue windows are read through a third read path of the queue file, next to the AR and DQ paths. It has a cycle of its own in the register file's sequence and carries no budget beyond one cycle. A group-table access takes a lookup cycle of its bank (S3).
 
@@ -258,13 +258,13 @@ Memories
 The macros are 1.824 mm2 in all, from the sizes in their LEF views (416.64 × 191.34 um, 685.49 × 219.77 um and 402.61 × 219.77 um). The link memory uses 11 bits of each word and the copy counts use 5.
 
 Read timing
-   At the slow corner the macros' clock-to-output is 6.36 to 6.70 ns, or up to 7.04 ns with the 5% derate, against a 7.58 ns window. Every read data output therefore goes straight into a capture register beside the macro, inside the wrapper. A read whose address is latched at the end of cycle N is usable in cycle N+2. No logic sits between a macro output and its capture register.
+   At the slow corner the macros' clock-to-output is 6.36 to 6.70 ns, or up to 7.04 ns with the 5% derate, against a 7.58 ns window. Each read data output therefore goes straight into a capture register beside the macro, inside the wrapper. A read whose address is latched at the end of cycle N is usable in cycle N+2. No logic sits between a macro output and its capture register.
 
 Hold
-   Address, data and enable setup at the macros are negative, but hold is 0.3 to 1.4 ns at the slow corner. Every macro input gets hold buffers, sized at the slow corner and checked at the fast one. Their delay is paid for by the negative setup, except on the DQ path to the link addresses, whose long wire already gives most of the hold. ``A_DLY`` and ``B_DLY`` are tied to 1.
+   Address, data and enable setup at the macros are negative, but hold is 0.3 to 1.4 ns at the slow corner. Macro inputs get hold buffers, sized at the slow corner and checked at the fast one. Their delay is paid for by the negative setup, except on the DQ path to the link addresses, whose long wire already gives most of the hold. ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 Banking
-   Banks are chosen by the low bits of slot, handle or group, so that slots counted up from reset and handles handed out in order spread over every bank.
+   Banks are chosen by the low bits of slot, handle or group, so that slots counted up from reset and handles handed out in order spread over all banks.
 
 Slots
    A slot is freed at the end of R+2, after its descriptor read has been latched, and enters the recycle FIFO. With the recycle FIFO, one enqueue and one dequeue per cycle need no free-list access. A free list takes a pop only when enqueues outpace dequeues and a push only in the opposite case. A free list is a stack linked through the link memory, and a pop's new head is known only two cycles after its read. There are therefore two lists, which take pushes and pops alternately whatever bank a slot is in, and the four-entry popped-slot buffer covers a pop that waits a cycle for port B of its bank. A push uses port A of its bank, or port B when the EW link write holds port A, and waits in the recycle FIFO while both are busy.
@@ -359,7 +359,7 @@ In A0 the event register loads at the end of EW, so the event is at the port in 
 Hazards and stalls
 ------------------
 
-These are every bypass and stall of the design. The protocol models check exactly these.
+These are all the bypasses and stalls of the design, and the protocol models check these and no others.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ These are every bypass and stall of the design. The protocol models check exactl
      - DQ reads link[s] in the cycle in which EW writes it
      - the read takes the written slot
    * - B4
-     - AR or AD of a queue that EW or DQ change in that cycle or the one before, and every cycle of a copy held in AD
+     - AR or AD of a queue that EW or DQ change in that cycle or the one before, and each cycle of a copy held in AD
      - counts and tail are forwarded, and a held copy takes in each change once (decision 1)
    * - B5
      - departures of one handle in consecutive cycles
@@ -410,12 +410,12 @@ These are every bypass and stall of the design. The protocol models check exactl
 
 A DQ that pops a queue holding one visible copy and finds no B8 leaves it empty, and the stale head and next are never read, because the count is zero. While AD holds a copy, AR repeats its read in every cycle, so the copy behind it is never more than one cycle old. Only a copy that admission admits waits for a slot. A dropped copy passes.
 
-S2 counts one handle for every descriptor taken and not yet closed and one for every request taken and not yet past CD. Both ready outputs fall while the free FIFO's free entries, less that count, could not take the transfers accepted in the cycle after the decision. The free FIFO has 16 entries and takes up to three handles a cycle (a single-copy departure, a count at zero, a close with nothing left).
+S2 counts one handle for each descriptor taken and not yet closed and one for each request taken and not yet past CD. Both ready outputs fall while the free FIFO's free entries, less that count, could not take the transfers accepted in the cycle after the decision. The free FIFO has 16 entries and takes up to three handles a cycle (a single-copy departure, a count at zero, a close with nothing left).
 
 Head and next priority
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One order decides every write of head and next, highest first:
+One order decides all writes of head and next, highest first:
 
 1. B8, the EW slot as new head after a pop.
 2. HU's head write, the hand-off slot of a copy written into an empty queue (decision 3 places it below B8).
@@ -517,7 +517,7 @@ Figures are at the slow corner (1.08 V, 125 C). Path figures are the plan's esti
      - 7.58 ns / 1.05
      - about 7.2 ns
    * - scan flop cost
-     - scan mux on every path, setup of ``sg13g2_sdfrbpq_1``
+     - scan mux on each path, setup of ``sg13g2_sdfrbpq_1``
      - 0.18 ns, 0.34 ns
    * - SRAM read into capture register
      - 7.58 ns − 7.04 ns derated clock-to-output at worst, 7.58 − 6.68 at best
@@ -550,7 +550,7 @@ Figures are at the slow corner (1.08 V, 125 C). Path figures are the plan's esti
      - capture register, 1.0 mm of wire, bypass priority, 1.0 mm back to the link address
      - about 3.5 ns
 
-Every path must also carry the scan flop's cost, which leaves the DQ path about 1.3 ns in hand and AR and AD about 2 ns. The DQ head path and the AD decision path must keep at least 0.5 ns of slack in A0 for the A1 changes. A single-stage admission read, compare and decision came to about 8.3 ns against 7.58, which is why admission is split into AR and AD.
+Each path must also carry the scan flop's cost, which leaves the DQ path about 1.3 ns in hand and AR and AD about 2 ns. The DQ head path and the AD decision path must keep at least 0.5 ns of slack in A0 for the A1 changes. A single-stage admission read, compare and decision came to about 8.3 ns against 7.58, which is why admission is split into AR and AD.
 
 A port's register sits beside its pins, except the event register, which sits beside AD so that A1 can load it from the AD decision. Its wire to the south pins then has the 4.48 ns of the event budget.
 
@@ -635,7 +635,7 @@ Static IR drop is at most 3% on each rail, measured on the block from its supply
 Test
 ----
 
-Every flop is replaced by a scan flop after floorplanning. Sixteen chains are stitched by placement after global placement, chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, none ending on a synchronizer's first stage. Chains 0 to 14 are balanced to within one flop. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and the queue file has one for each queue. ``scan_en`` gets a buffer tree. Shift runs at 25 MHz in the shift mode.
+All flops are replaced by scan flops after floorplanning. Sixteen chains are stitched by placement after global placement, chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, none ending on a synchronizer's first stage. Chains 0 to 14 are balanced to within one flop. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and the queue file has one for each queue. ``scan_en`` gets a buffer tree. Shift runs at 25 MHz in the shift mode.
 
 Spare cells
 -----------
@@ -702,17 +702,17 @@ The self-checking testbench is written from this document and the IOWA-MQM inter
    * - departures
      - departures of one packet at spacings of 1 to 6 cycles
    * - count_banks
-     - handles in order and all handles in one bank, every handle returned once, the rate reported
+     - handles in order and all handles in one bank, each handle returned once, the rate reported
    * - free_stall
      - ``free_ready`` low for 5,000 cycles under multicast overload, then released
    * - full_slots
-     - every one of the 2,048 slots taken, with walks held for a slot
+     - all 2,048 slots taken, with walks held for a slot
    * - resets
      - each reset alone and both together at their minimum length, from a random start state, in mid-traffic and in each cycle of a register access, an access in the first cycle after each reset ends, and a buffer-manager model whose handle pool persists across the core reset
    * - registers
-     - every register, the queue windows and the group table over AXI4-Lite
+     - the registers, the queue windows and the group table over AXI4-Lite
 
-A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, run beside the testbench.
+A scan shift simulation through all chains and a short four-state simulation, in which no control output is unknown after reset, run beside the testbench.
 
 Estimates and status
 --------------------
