@@ -148,9 +148,8 @@ module iowa_replicator
     stage3_packet.no_drop = stage3_data[ENQ_NO_DROP_BIT];
   end
 
-  // held packets
-  // A packet in I3 that the walk cannot start moves here, because the next
-  // lookup of its bank would overwrite the capture register.
+  // a packet in I3 that the walk cannot start moves to the held entries,
+  // because the next read of its bank would overwrite the capture register
   logic [1:0]  held_valid;
   packet_t     held_packet [2];
   logic [1:0]  held_count;
@@ -186,8 +185,8 @@ module iowa_replicator
   assign held_count = {1'b0, held_valid[0]} + {1'b0, held_valid[1]};
   assign held_count_next = held_count - {1'b0, held_pop} + {1'b0, stage3_push};
 
-  // Packets between the table read and the walk never exceed two, so the
-  // two held entries cannot overflow whatever the walk does.
+  // packets between the table read and the walk never exceed two, so the
+  // held entries cannot overflow whatever the walk does
   assign lookup_count = {2'b0, stage2_valid} + {2'b0, stage3_valid} + {1'b0, held_count} - {2'b0, source_take};
   assign entry_take = entry_valid & (lookup_count <= 3'd1) & ~bank_conflict;
 
