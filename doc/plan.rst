@@ -610,7 +610,7 @@ The queue file takes the centre, under the link and descriptor columns. The enqu
 Pins
 ~~~~
 
-Every data interface is on the south edge, on Metal4, and AXI4-Lite, clocks, resets and scan are on the lower half of the west edge, on Metal3. Each group is centred in front of its unit. This order is the block's own and is handed to chip integration with the pin-order view, so that the buffer manager's and scheduler's facing pins follow it.
+Every data interface is on the south edge, on Metal2, and AXI4-Lite, clocks, resets and scan are on the lower half of the west edge, on Metal3. Each group is centred in front of its unit. This order is the block's own and is handed to chip integration with the pin-order view, so that the buffer manager's and scheduler's facing pins follow it.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +619,9 @@ Every data interface is on the south edge, on Metal4, and AXI4-Lite, clocks, res
    * - Edge
      - Order (south from west to east, west from south to north)
    * - south
-     - ``enq_valid``, ``enq_ready``, ``enq_data[0]`` to ``enq_data[63]``, ``free_valid``, ``free_ready``, ``free_handle[0]`` to ``free_handle[10]``, ``event_valid``, ``event_queue`` from bit 0, ``deq_req_valid``, ``deq_req_ready``, ``deq_req_queue`` from bit 0, ``deq_rsp_valid``, ``deq_rsp_last``, ``deq_rsp_empty``, ``deq_rsp_queue`` from bit 0, ``deq_rsp_data[0]`` to ``deq_rsp_data[47]``
+     - ``enq_valid``, ``enq_ready``, ``enq_data[0]`` to ``enq_data[63]``, ``free_valid``, ``free_ready``, ``free_handle[0]`` to ``free_handle[10]``, ``event_valid``, ``event_queue`` from bit 0, ``deq_req_valid``, ``deq_req_ready``, ``deq_req_queue`` from bit 0, ``deq_rsp_valid``, ``deq_rsp_queue`` from bit 0, ``deq_rsp_last``, ``deq_rsp_empty``, ``deq_rsp_data[0]`` to ``deq_rsp_data[47]``
    * - west
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, then the AXI4-Lite write address, write data, write response, read address and read data channels in that order
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``, then the AXI4-Lite write address, write data, write response, read address and read data channels in that order
 
 At 256 queues the south edge has 157 pins and the west edge 152, so neither edge is short of room.
 
