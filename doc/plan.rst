@@ -174,7 +174,7 @@ Registers
 
 The register map, with its fields and reset values, is in the IOWA-MQM interface, section Register map. The registers sit in the clk domain, in the register file. ERROR bit 2 is reserved in A0 for the A1 underflow flag, and its read path takes a tied-low net that A1 reconnects.
 
-Queue windows are read through a third read path of the queue file, next to the AR and DQ paths. It has a cycle of its own in the register file's sequence and carries no budget beyond one cycle. A group-table access takes a lookup cycle of its bank (S3).
+Queue windows are read through a read path of their own, beside those of AR, DQ and the last flag. It has a cycle of its own in the register file's sequence and carries no budget beyond one cycle. A group-table access takes a lookup cycle of its bank (S3).
 
 Units
 -----
@@ -352,7 +352,7 @@ R is the cycle in which ``deq_req_valid`` and ``deq_req_ready`` are both high.
      - CD
      - count − 1 with B5 and B7, open-packet match (B6), write-back into the write queue, handle to the free FIFO at zero
 
-``deq_rsp_last`` is computed in R+4 from the count after the pop, updated by every EW and DQ of the same queue in R+2 to R+4. It is therefore 1 when the count after every copy written up to R+4 and every request taken up to R+3 is zero, as the interface states. A request for a queue at or above NUM_QUEUES reads no queue, and its response has ``deq_rsp_empty`` and ``deq_rsp_last`` both at 1.
+``deq_rsp_last`` is computed in R+4 from a read of the queue's count, corrected for the EW and DQ of that queue in R+4. It is therefore 1 when the count after every copy written up to R+4 and every request taken up to R+3 is zero, as the interface states. A request for a queue at or above NUM_QUEUES reads no queue, and its response has ``deq_rsp_empty`` and ``deq_rsp_last`` both at 1.
 
 In A0 the event register loads at the end of EW, so the event is at the port in T+1. A queue that was empty at EW is non-empty to DQ from T+2. A request whose DQ falls in T+1 for such a queue finds the hand-off register's queue, with was empty set, and is answered as empty. A0 never puts an event and a response with ``deq_rsp_last`` at 1 for one queue in the same cycle. A1 can, and the pair then means that the queue is non-empty.
 
