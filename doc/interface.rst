@@ -54,7 +54,7 @@ Replication
 
 A unicast descriptor gives one copy for queue ``TARGET``. If ``TARGET`` is ``NUM_QUEUES`` or more, the packet is discarded whole, ``ERROR.BAD_QUEUE`` is set and the handle is returned.
 
-A multicast descriptor reads entry ``TARGET`` of the group table. Bit p of the entry's port bitmap asks for a copy to port p. The ingress port's bit is cleared unless ``HAIRPIN`` is 1. Copies are issued one a cycle in ascending port order, and the copy for port p goes to queue ``8 * p + CLASS``. Its edit pointer is the entry's edit base plus p, modulo 2^16. A packet whose pruned bitmap is empty is discarded whole and its handle is returned. Queues 128 and above are reached only by unicast descriptors.
+A multicast descriptor reads entry ``TARGET`` of the group table. Bit p of the entry's port bitmap asks for a copy to port p. The ingress port's bit is cleared unless ``HAIRPIN`` is 1. Copies are issued one a cycle in ascending port order, and the copy for port p goes to queue ``8 * p + CLASS``. Its edit pointer is the entry's edit base plus p, modulo 2^16. A packet whose pruned bitmap is empty is discarded whole and its handle is returned. A descriptor that makes no copy takes one walk cycle, as one copy would. Queues 128 and above are reached only by unicast descriptors.
 
 The per-copy descriptor sent on ``deq_rsp_data`` is:
 
@@ -106,9 +106,9 @@ Port                Dir  Description
 ``deq_rsp_data``    out  48-bit per-copy descriptor, zero when ``deq_rsp_empty`` is 1
 ==================  ===  ==============================================================
 
-A request is taken in each cycle R in which ``deq_req_valid`` and ``deq_req_ready`` are both high, and its response is presented in cycle R+5 exactly. Requests may be made in every cycle, for any queue, the same queue included. ``deq_req_ready`` comes from a register and is low while ``rst_n`` is asserted, until ``STATUS.INIT_DONE``, and while the free FIFO could not take every handle that the pipelines may still deliver. There is no ready on the response, because the scheduler asks only for what it can take.
+A request is taken in each cycle R in which ``deq_req_valid`` and ``deq_req_ready`` are both high, and its response is presented in cycle R+5 exactly. Requests may be made in every cycle. A queue must not be named in two consecutive cycles, because its head is rewritten from the link memory only two cycles after a dequeue. A request for the queue that the request of the previous cycle named gets an empty response and leaves the queue unchanged. ``deq_req_ready`` comes from a register and is low while ``rst_n`` is asserted, until ``STATUS.INIT_DONE``, and while the free FIFO could not take every handle that the pipelines may still deliver. There is no ready on the response, because the scheduler asks only for what it can take.
 
-A request taken in cycle R returns the oldest copy of its queue that no earlier request has returned, among the copies that are visible to it. A copy written in cycle T is visible to the request if the queue held another descriptor at the start of cycle T and R is T or later, or if the queue was empty at the start of cycle T and R is T+1 or later. When no copy is visible, the response has ``deq_rsp_empty`` at 1. A request for queue ``NUM_QUEUES`` or above gets an empty response and sets ``ERROR.BAD_REQUEST``.
+A request taken in cycle R returns the oldest copy of its queue that no earlier request has returned, among the copies that are visible to it. A copy written in cycle T is visible to the request if the queue held another descriptor at the start of cycle T and R is T or later, or if the queue was empty at the start of cycle T and R is T+1 or later. When no copy is visible, the response has ``deq_rsp_empty`` at 1. A request for queue ``NUM_QUEUES`` or above gets an empty response with ``deq_rsp_last`` at 1 and sets ``ERROR.BAD_REQUEST``.
 
 ``deq_rsp_last`` is valid on every response, empty ones included. It is 1 when the queue's descriptor count, taken after every copy written up to cycle R+4 and every request taken up to cycle R+3, is zero. ``deq_rsp_empty`` says only that this request found nothing. It never says that the queue is empty now. A scheduler keeps its set of non-empty queues as follows: an event sets the queue's bit, a response with ``deq_rsp_last`` at 1 clears it, and an event and a last flag for one queue in the same cycle leave the bit set. Kept so, the set never leaves a queue that holds a descriptor without its bit.
 
@@ -213,3 +213,13 @@ Reset behaviour
 ``axi_rst_n`` alone clears the register port. Responses still owed are dropped, since the master is taken to be reset with it. A write that had reached the core's registers before the reset took effect is performed whole or not at all. The core goes on moving traffic.
 
 When both resets are asserted together, each does as above. The first transfer may be offered in the first cycle after the corresponding ready rises.
+
+Revision A1
+-----------
+
+The metal-only respin A1 changes two things that are seen at the ports. Everything else is as above.
+
+A copy written in cycle T into a queue that held no descriptor at the start of cycle T raises ``event_valid`` in cycle T, not T+1. Such a copy is visible to a request taken in cycle T or later, whether or not the queue was empty, so a request taken in the cycle of the event finds it.
+
+``ERROR`` bit 2 becomes UNDERFLOW, set when a copy leaves and its stored packet's copy count is already zero. A departure of a packet whose copies are still being issued is counted apart until the packet's last copy has been judged, and never sets the flag. The bit is cleared by writing 1, like the others.
+
