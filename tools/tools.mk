@@ -4,6 +4,10 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 SIM_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(LAYOUT_VERSION)
+TOOLS_PRESENT = \
+  for tool in gatesyn laypnr eqcheck poppy; do \
+    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+  done
 
 # synthesis
 SYNTH_SCRIPT = tools/synth.tcl
@@ -18,7 +22,12 @@ SYNTH_RECIPE = \
   $(FLOW_ENV) gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
     > $(SYNTH_DIR)/synth.log 2>&1 \
     || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
-  grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+  awk '$$3 ~ /^(sg13g2_|RM_)/ { total += $$1; if ($$3 ~ /^sg13g2_(buf|tie)/) aside += $$1 } \
+    END { printf "cells %d, without buffers and ties %d\n", total, total - aside }' \
+    $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/summary.txt; \
+  grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/summary.txt || true; \
+  grep -h "^worst slack" $(SYNTH_DIR)/results.rpt >> $(SYNTH_DIR)/summary.txt; \
+  cat $(SYNTH_DIR)/summary.txt
 
 # layout: one batch run of the router's shell on a stage script
 LAYOUT_SHELL = laypnr -no_init -no_splash -exit -threads $(THREADS)
@@ -27,19 +36,27 @@ layout_recipe = \
   $(FLOW_ENV) $(LAYOUT_SHELL) $(1) > $(LOG_DIR)/$(basename $(notdir $(1))).log 2>&1 \
     || { tail -n 40 $(LOG_DIR)/$(basename $(notdir $(1))).log; exit 1; }
 
-# database to DEF, for sign-off's early run and the pictures
-define DEF_SCRIPT
+# stage gate, timed as sign-off's functional mode with the test pins held
+gate_recipe = \
+  mkdir -p $(LOG_DIR) $(REPORT_DIR) && \
+  GATE_STAGE=$(1) $(LAYOUT_SHELL) scripts/flow_gate.tcl > $(LOG_DIR)/$(1)_gate.log 2>&1; \
+  status=$$?; grep "^gate" $(LOG_DIR)/$(1)_gate.log; \
+  [ $$status -eq 0 ] || { tail -n 5 $(LOG_DIR)/$(1)_gate.log; exit 1; }
+
+# database to DEF and netlist, for sign-off's early run and the equivalence check
+define EXPORT_SCRIPT
 read_lef $(TECH_LEF)
 foreach lef {$(CELL_LEFS)} { read_lef $$lef }
-read_db $(DEF_FROM)
-write_def $(DEF_TO)
+read_db $(BUILD_DIR)/$(EXPORT_STAGE).odb
+write_def $(BUILD_DIR)/$(EXPORT_STAGE).def
+write_verilog $(BUILD_DIR)/$(EXPORT_STAGE).v
 endef
-export DEF_SCRIPT
-def_recipe = \
+export EXPORT_SCRIPT
+export_recipe = \
   mkdir -p $(LOG_DIR) && \
-  printf '%s\n' "$$DEF_SCRIPT" > $(LOG_DIR)/write_def.tcl && \
-  $(LAYOUT_SHELL) $(LOG_DIR)/write_def.tcl > $(LOG_DIR)/write_def.log 2>&1 \
-    || { tail -n 20 $(LOG_DIR)/write_def.log; exit 1; }
+  printf '%s\n' "$$EXPORT_SCRIPT" > $(LOG_DIR)/$(EXPORT_STAGE)_export.tcl && \
+  $(LAYOUT_SHELL) $(LOG_DIR)/$(EXPORT_STAGE)_export.tcl > $(LOG_DIR)/$(EXPORT_STAGE)_export.log 2>&1 \
+    || { tail -n 20 $(LOG_DIR)/$(EXPORT_STAGE)_export.log; exit 1; }
 
 # equivalence
 # the checker refuses paths through links and inputs in its own folder, so it
@@ -50,7 +67,9 @@ comma = ,
 EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SLOW_LIBERTY))))
 EQUIV_RECIPE = \
   rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
-  cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
+  $(if $(EQUIV_REMOVED_PORTS), \
+    python3 tools/remove_ports.py $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(EQUIV_REMOVED_PORTS), \
+    cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v) && \
   cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
   gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) \
     $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
