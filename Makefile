@@ -100,11 +100,10 @@ VIEW_OUTPUTS = $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIE
 views: final
 	$(call stage,7_views,$(VIEW_OUTPUTS),$(call layout_inputs,7_views,$(FINAL_OUTPUTS)),$(call layout_recipe,flow/7_views.tcl))
 
-# the placed layout as DEF, for the early constraint check
-$(BUILD_DIR)/3_place.def: DEF_FROM = $(BUILD_DIR)/3_place.odb
-$(BUILD_DIR)/3_place.def: DEF_TO = $(BUILD_DIR)/3_place.def
-place-def: place
-	$(call stage,3_place_def,$(BUILD_DIR)/3_place.def,$(BUILD_DIR)/3_place.odb,$(def_recipe))
+# a stage's database as DEF and netlist
+export-%: EXPORT_STAGE = $*
+export-%:
+	$(call stage,$*_export,$(BUILD_DIR)/$*.def $(BUILD_DIR)/$*.v,$(BUILD_DIR)/$*.odb,$(export_recipe))
 
 # equivalence of the last netlist with the RTL
 EQUIV_NETLIST ?= $(SYNTH_DIR)/synth.v
@@ -126,15 +125,23 @@ model:
 # continuous integration
 SIGNOFF_OUT = build/signoff
 CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts.tcl),cts,place))
+CHECK_ODB = $(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place))
 FLOORPLAN_CHECK ?= flow/check_floorplan.tcl
 
+# the scan outputs exist in the RTL only as constants, and scan_en is held low
+LAYOUT_EQUIV = EQUIV_NETLIST=$(BUILD_DIR)/$(CHECK_ODB).v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
+
 check:
+	@$(TOOLS_PRESENT)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$(DESIGN_TOP).check
 	rm -rf $(BUILD_DIR)
-	$(MAKE) $(CHECK_STAGE) place-def
+	$(MAKE) $(CHECK_STAGE)
+	$(MAKE) export-3_place export-$(CHECK_ODB)
+	@$(call gate_recipe,3_place)
+	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(DESIGN_TOP).early
-	$(call layout_recipe,$(FLOORPLAN_CHECK))
-	$(MAKE) equiv
+	@$(call layout_recipe,$(FLOORPLAN_CHECK))
+	$(MAKE) equiv $(LAYOUT_EQUIV)
 
 # full sign-off from a clean build, outside CI
 signoff:
