@@ -18,11 +18,11 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "iowa_mqm_tb",
-    "files": ["tb/iowa_mqm_tb.sv"],
-    "inc": [],
+    "files": ["tb/iowa_ref_model.sv", "tb/iowa_mqm_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=multicast", "+test=hazards", "+test=handles", "+test=registers", "+test=resets", "+test=errors"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/iowa_ref_model.sv",
