@@ -36,6 +36,12 @@ layout_recipe = \
   $(FLOW_ENV) $(LAYOUT_SHELL) $(1) > $(LOG_DIR)/$(basename $(notdir $(1))).log 2>&1 \
     || { tail -n 40 $(LOG_DIR)/$(basename $(notdir $(1))).log; exit 1; }
 
+# a script of the router's shell outside the flow, timed as sign-off's modes
+script_recipe = \
+  mkdir -p $(LOG_DIR) && \
+  $(LAYOUT_SHELL) $(1) > $(LOG_DIR)/$(2).log 2>&1 \
+    || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }
+
 # stage gate, timed as sign-off's functional mode with the test pins held
 gate_recipe = \
   mkdir -p $(LOG_DIR) $(REPORT_DIR) && \
