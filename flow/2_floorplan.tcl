@@ -194,7 +194,7 @@ set channel_index 0
 for {set i 0} {$i < [llength $column_boxes] - 1} {incr i} {
   lassign [lindex $column_boxes $i] west_x0 west_y0 west_x1 west_y1 west_side west_members
   lassign [lindex $column_boxes [expr {$i + 1}]] east_x0 east_y0 east_x1 east_y1 east_side east_members
-  set gap_y0 [expr {max($west_y0, $east_y0)}]
+  set gap_y0 [expr {min($west_y0, $east_y0)}]
   set box [list [expr {round(($west_x1 + $macro_halo) * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
     [expr {round(($east_x0 - $macro_halo) * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 
@@ -229,31 +229,131 @@ for {set i 0} {$i < [llength $column_boxes] - 1} {incr i} {
         incr members
       }
     }
-    # registers that feed only this channel's macros
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set driver {}
-      set local 1
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {[$other isOutputSignal]} {
-          set driver $other_inst
-        } elseif {[lsearch -exact $macros $other_inst] < 0} {
-          set local 0
+  }
+
+  # synthesis renames the wrappers' gates, so the cells that serve only this
+  # channel (the capture registers' enable muxes, the address and data
+  # registers and their drivers) are found by their loads, a few levels back
+  for {set level 0} {$level < $channel_depth} {incr level} {
+    set inside $macros
+    foreach inst [$group getInsts] {
+      lappend inside $inst
+    }
+    foreach inst $inside {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
         }
-      }
-      if {$local && $driver ne {} && [[$driver getMaster] isSequential] && [$driver getGroup] eq "NULL"} {
-        $group addInst $driver
-        incr members
+        set driver NULL
+        set local 1
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          } elseif {[lsearch -exact $inside [$other getInst]] < 0} {
+            set local 0
+            break
+          }
+        }
+        if {$local && $driver ne "NULL" && ![[$driver getMaster] isBlock] && [$driver getGroup] eq "NULL"
+            && [llength [$net getBTerms]] == 0} {
+          $group addInst $driver
+          incr members
+        }
       }
     }
   }
   puts "channel_$channel_index: [llength $macros] macros, $members cells"
   incr channel_index
 }
+
+# capture registers beside their read data pins
+# the read path leaves under half a nanosecond after the macro's clock-to-output,
+# so each capture register is fixed in the row of its pin, next to the macro
+set row_pitch [expr {round($row_height * $dbu)}]
+set site_pitch [expr {round($site_width * $dbu)}]
+foreach row [$block getRows] {
+  lappend rows_at([[$row getBBox] yMin]) $row
+}
+
+proc capture_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[capture_registers [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set captured 0
+foreach {members side} $macro_columns {
+  foreach member $members {
+    set macro $macro_of($member)
+    set bbox [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+      foreach flop [lsort -unique [capture_registers [$iterm getNet] $channel_depth]] {
+        if {[$flop getPlacementStatus] eq "FIRM"} {
+          continue
+        }
+        set master [$flop getMaster]
+        if {[dict exists $scan_flop_map [$master getName]]} {
+          set master [$db findMaster [dict get $scan_flop_map [$master getName]]]
+        }
+        set slot [expr {[$master getWidth] + 2 * $site_pitch}]
+        set pin_row_y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_pitch * $row_pitch}]
+        set placed 0
+        for {set column 0} {$column < 4 && !$placed} {incr column} {
+          if {$side eq "east"} {
+            set slot_x [expr {[$bbox xMax] + round($macro_halo * $dbu) + $column * $slot}]
+            set slot_x [expr {$slot_x + ($site_pitch - ($slot_x - [$core xMin]) % $site_pitch) % $site_pitch}]
+          } else {
+            set slot_x [expr {[$bbox xMin] - round($macro_halo * $dbu) - ($column + 1) * $slot}]
+            set slot_x [expr {$slot_x - ($slot_x - [$core xMin]) % $site_pitch}]
+          }
+          foreach step {0 1 -1 2 -2 3 -3} {
+            set row_y [expr {$pin_row_y + $step * $row_pitch}]
+            if {$row_y < [$bbox yMin] || $row_y + $row_pitch > [$bbox yMax]
+                || ![info exists rows_at($row_y)] || [info exists taken($row_y,$column,[$macro getName])]} {
+              continue
+            }
+            set row {}
+            foreach candidate $rows_at($row_y) {
+              if {$slot_x >= [[$candidate getBBox] xMin] && $slot_x + [$master getWidth] <= [[$candidate getBBox] xMax]} {
+                set row $candidate
+              }
+            }
+            if {$row eq {}} {
+              continue
+            }
+            set taken($row_y,$column,[$macro getName]) 1
+            $flop setOrient [$row getOrient]
+            $flop setLocation $slot_x [[$row getBBox] yMin]
+            $flop setPlacementStatus FIRM
+            incr captured
+            set placed 1
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "channels: $captured capture registers fixed beside their pins"
 
 # margins above the columns and west of the first
 set top [expr {round(($core_y1 - $macro_edge_space + $macro_halo) * $dbu)}]

@@ -42,9 +42,9 @@ set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
 
 # timing
-set ocv_derate 0.05
 set setup_margin 0.0
 set hold_margin 0.1
+set report_paths 10
 
 # floorplan: outline
 set core_utilization 0.62
@@ -68,6 +68,7 @@ set macro_channel 100.0
 set macro_pair_space 40.0
 set macro_stack_space 40.0
 set macro_halo 2.0
+set channel_depth 3
 
 # kinds by master and instance path; banks are numbered by the path's last index
 set macro_kinds {
@@ -123,8 +124,7 @@ set spare_cluster {
   sg13g2_a21oi_1   1
 }
 set spare_reach 200.0
-set scan_chains(clk) 15
-set scan_chains(axi_clk) 1
+set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
 
 # routing
@@ -152,7 +152,107 @@ proc set_timing_context {{propagated 0}} {
     set_propagated_clock [all_clocks]
   }
   source $::platform_dir/setRC.tcl
-  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
-  set_timing_derate -late [expr {1.0 + $::ocv_derate}]
   set_dont_use $::dont_use_cells
+}
+
+proc report_corner_timing {prefix} {
+  set summary {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    lappend summary [format "%s: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns" $corner $wns $tns $hold]
+    report_checks -corner $corner -path_delay max -group_path_count $::report_paths \
+      -fields {fanout capacitance slew} -format full_clock_expanded > $prefix.$corner.setup.rpt
+    report_checks -corner $corner -path_delay min -group_path_count $::report_paths > $prefix.$corner.hold.rpt
+  }
+  set file [open $prefix.summary.rpt w]
+  foreach line $summary {
+    puts "timing: $line"
+    puts $file $line
+  }
+  close $file
+}
+
+# repair buffers join no group, so those that serve only a channel's cells or
+# macros are added to its group before each legalization
+proc join_channel_groups {} {
+  set block [ord::get_db_block]
+  set halo [expr {round(($::macro_halo + 1.0) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  array set owner {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    if {$group eq {}} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        set bbox [$inst getBBox]
+        if {[$bbox yMax] > [$box yMin] && ([$bbox xMax] >= [$box xMin] - $halo && [$bbox xMax] <= [$box xMin]
+            || [$bbox xMin] <= [$box xMax] + $halo && [$bbox xMin] >= [$box xMax])} {
+          set owner($inst) $group
+        }
+      }
+    }
+  }
+  set joined 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set inputs {}
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          lappend inputs [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+        continue
+      }
+      set target {}
+      foreach other [[lindex $inputs 0] getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [info exists owner($driver)]} {
+          set target $owner($driver)
+        }
+      }
+      if {$target eq {}} {
+        set groups {}
+        set output [lindex $outputs 0]
+        foreach other [$output getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          set load [$other getInst]
+          if {[info exists owner($load)]} {
+            lappend groups $owner($load)
+          } elseif {[$load getGroup] ne "NULL"} {
+            lappend groups [$load getGroup]
+          } else {
+            lappend groups none
+          }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && $groups ne "none" && [llength [$output getBTerms]] == 0} {
+          set target $groups
+        }
+      }
+      if {$target ne {}} {
+        $target addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "channels: $joined buffers joined their channel's group"
 }

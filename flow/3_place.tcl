@@ -1,0 +1,324 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+
+read_libraries
+read_db $build_dir/2_floorplan.odb
+set_timing_context
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+proc bterm_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create $block $name]
+  }
+  return [$bterm getNet]
+}
+
+proc tie_net {cell_and_pin name} {
+  lassign $cell_and_pin cell pin
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm $pin] connect $net
+  $inst setDoNotTouch 1
+  return [list $inst $net]
+}
+
+# scan flops
+# scan_replace crashes once the power grid is built, so the flops are swapped here by hand
+set scan_enable [bterm_net $scan_enable_port]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_flop_map $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $master_name]] $name]
+  if {$status eq "FIRM"} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+  }
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  incr swapped
+}
+puts "scan: $swapped flops swapped"
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+join_channel_groups
+estimate_parasitics -placement
+
+# spare clusters on a square grid
+# a pitch of reach times 1.34 keeps every point of a grid square within 0.95 of the reach of its centre
+set core [$block getCoreArea]
+set pitch [expr {round($spare_reach * 1.34 * $dbu)}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocked [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend blocked [$blockage getBBox]
+}
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list $box [lindex [$region getGroups] 0]]
+  }
+}
+
+proc inside {box x y} {
+  expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
+}
+
+set sites {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
+    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
+    set free 1
+    foreach box $blocked {
+      if {[inside $box $x $y]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend sites [list $x $y]
+    }
+  }
+}
+
+# cells that no grid site reaches get a cluster of their own, in bins of 20 um
+set bin [expr {20 * $dbu}]
+set reach [expr {$spare_reach * 0.95 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set occupied([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
+}
+foreach key [lsort [array names occupied]] {
+  lassign $occupied($key) x y
+  set covered 0
+  foreach site $sites {
+    if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    lappend sites [list $x $y]
+  }
+}
+
+set spare_count 0
+set spare_area 0.0
+set spare_flops {}
+set clock_net [bterm_net clk]
+foreach site $sites {
+  lassign $site x y
+  set cluster spare_[incr cluster_index]
+  lassign [tie_net $tie_low_cell ${cluster}_tie_low] tie_low low_net
+  lassign [tie_net $tie_high_cell ${cluster}_tie_high] tie_high high_net
+  set group NULL
+  foreach entry $region_boxes {
+    if {[inside [lindex $entry 0] $x $y]} {
+      set group [lindex $entry 1]
+    }
+  }
+  set members [list $tie_low $tie_high]
+  foreach {cell count} $spare_cluster {
+    set master [$db findMaster $cell]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master ${cluster}_[string map {sg13g2_ {}} $cell]_$k]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        switch [[$iterm getMTerm] getName] {
+          CLK {$iterm connect $clock_net}
+          RESET_B {$iterm connect $high_net}
+          SCE {$iterm connect $scan_enable}
+          SCD {}
+          default {$iterm connect $low_net}
+        }
+      }
+      # the tree builder stops on a flop that is dont_touch, so only logic spares get it
+      if {[$master isSequential]} {
+        lappend spare_flops $inst
+      } else {
+        $inst setDoNotTouch 1
+      }
+      lappend members $inst
+    }
+  }
+  $low_net setDoNotTouch 1
+  $high_net setDoNotTouch 1
+  foreach inst $members {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr spare_count
+  }
+}
+puts [format "spares: %d clusters, %d cells, %.0f um2, pitch %.0f um" \
+  [llength $sites] $spare_count $spare_area [expr {$pitch / double($dbu)}]]
+
+# clock domain of each scan flop, traced back through clock gates and buffers to a port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set next NULL
+    foreach pin {CLK A} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set next [$inst findITerm $pin]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
+proc first_sync_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+set scan_masters [dict values $scan_flop_map]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $port]} {
+    error "scan flop [$inst getName] is clocked from '$port', which has no chains"
+  }
+  lappend domain_flops($port) $inst
+}
+
+# chains by location: each takes a band of rows, east along its lower half and back west along its upper half
+set chain 0
+foreach {port count} $scan_chains {
+  set flops {}
+  foreach inst $domain_flops($port) {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set total [llength $flops]
+  for {set band 0} {$band < $count} {incr band} {
+    set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set order [concat \
+      [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+    set order [lmap entry $order {lindex $entry 0}]
+
+    # no chain may end on a synchronizer's first stage
+    set last [lindex $order end]
+    if {[first_sync_stage $last]} {
+      set order [linsert [lrange $order 0 end-1] 0 $last]
+    }
+
+    set previous [bterm_net "scan_in\[$chain\]"]
+    foreach inst $order {
+      [$inst findITerm SCD] connect $previous
+      set q [$inst findITerm Q]
+      if {[$q getNet] eq "NULL"} {
+        $q connect [odb::dbNet_create $block "scan_chain${chain}_[incr link_index]"]
+      }
+      set previous [$q getNet]
+    }
+
+    # the scan output leaves its tie cell for the chain's last flop
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        if {[llength [$old getITerms]] == 1 && [$iterm isOutputSignal]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$old getITerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    puts [format "scan: chain %d on %s, %d flops, from %s to %s" $chain $port [llength $order] \
+      [[lindex $order 0] getName] [[lindex $order end] getName]]
+    incr chain
+  }
+}
+
+# buffer trees, scan_en's among them, and legal places
+estimate_parasitics -placement
+repair_design
+join_channel_groups
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing and congestion
+estimate_parasitics -placement
+report_corner_timing $report_dir/3_place
+global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
+
+write_db $build_dir/3_place.odb
