@@ -125,12 +125,17 @@ module iowa_axi_slave (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (address_accept) begin
-      write_address <= s_axi_awaddr[15:2];
-    end
-    if (data_accept) begin
-      write_data <= s_axi_wdata;
+  always_ff @(posedge axi_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_address <= '0;
+      write_data <= '0;
+    end else begin
+      if (address_accept) begin
+        write_address <= s_axi_awaddr[15:2];
+      end
+      if (data_accept) begin
+        write_data <= s_axi_wdata;
+      end
     end
   end
 
@@ -200,8 +205,10 @@ module iowa_axi_slave (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (address_read_accept) begin
+  always_ff @(posedge axi_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_address <= '0;
+    end else if (address_read_accept) begin
       read_address <= s_axi_araddr[15:2];
     end
   end

@@ -56,8 +56,10 @@ module iowa_enqueue_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      input_data <= '0;
+    end else if (accept) begin
       input_data <= enq_data;
     end
   end
@@ -75,15 +77,20 @@ module iowa_enqueue_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_skid) begin
-      skid_data[0] <= skid_valid[1] ? skid_data[1] : input_data;
-      skid_data[1] <= input_data;
-    end else if (push_input) begin
-      if (skid_valid[0]) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      skid_data[0] <= '0;
+      skid_data[1] <= '0;
+    end else begin
+      if (take_skid) begin
+        skid_data[0] <= skid_valid[1] ? skid_data[1] : input_data;
         skid_data[1] <= input_data;
-      end else begin
-        skid_data[0] <= input_data;
+      end else if (push_input) begin
+        if (skid_valid[0]) begin
+          skid_data[1] <= input_data;
+        end else begin
+          skid_data[0] <= input_data;
+        end
       end
     end
   end

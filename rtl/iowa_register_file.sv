@@ -160,8 +160,10 @@ module iowa_register_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_write) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      operation_data <= '0;
+    end else if (take_write) begin
       operation_data <= write_data;
     end
   end

@@ -113,12 +113,18 @@ module iowa_replicator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_take) begin
-      stage2_data <= entry_data;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage2_data <= '0;
+      stage3_data <= '0;
+      stage3_bad_queue <= '0;
+    end else begin
+      if (entry_take) begin
+        stage2_data <= entry_data;
+      end
+      stage3_data <= stage2_data;
+      stage3_bad_queue <= stage2_data[ENQ_TARGET_LSB +: ENQ_TARGET_WIDTH] >= ENQ_TARGET_WIDTH'(NUM_QUEUES);
     end
-    stage3_data <= stage2_data;
-    stage3_bad_queue <= stage2_data[ENQ_TARGET_LSB +: ENQ_TARGET_WIDTH] >= ENQ_TARGET_WIDTH'(NUM_QUEUES);
   end
 
   // packet taken from the capture register
@@ -202,15 +208,20 @@ module iowa_replicator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held_pop) begin
-      held_packet[0] <= held_valid[1] ? held_packet[1] : stage3_packet;
-      held_packet[1] <= stage3_packet;
-    end else if (stage3_push) begin
-      if (held_valid[0]) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      held_packet[0] <= '0;
+      held_packet[1] <= '0;
+    end else begin
+      if (held_pop) begin
+        held_packet[0] <= held_valid[1] ? held_packet[1] : stage3_packet;
         held_packet[1] <= stage3_packet;
-      end else begin
-        held_packet[0] <= stage3_packet;
+      end else if (stage3_push) begin
+        if (held_valid[0]) begin
+          held_packet[1] <= stage3_packet;
+        end else begin
+          held_packet[0] <= stage3_packet;
+        end
       end
     end
   end
@@ -284,8 +295,10 @@ module iowa_replicator
     walk_next.bitmap = remaining;
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_active) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      walk_packet <= '0;
+    end else if (walk_active) begin
       walk_packet <= walk_next;
     end
   end
@@ -310,12 +323,17 @@ module iowa_replicator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!output_valid | copy_ready) begin
-      output_copy <= skid_valid ? skid_copy : walk_copy;
-    end
-    if (walk_active & output_valid & ~copy_ready) begin
-      skid_copy <= walk_copy;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      output_copy <= '0;
+      skid_copy <= '0;
+    end else begin
+      if (!output_valid | copy_ready) begin
+        output_copy <= skid_valid ? skid_copy : walk_copy;
+      end
+      if (walk_active & output_valid & ~copy_ready) begin
+        skid_copy <= walk_copy;
+      end
     end
   end
 
