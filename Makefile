@@ -66,7 +66,8 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(2)
 
-.PHONY: all synth floorplan place cts route final views equiv sim model check signoff clean
+.PHONY: all synth floorplan place cts route final views equiv sim model check signoff clean \
+  check-bench check-flow check-gate check-early check-floorplan check-equiv
 
 all: final
 
@@ -139,16 +140,30 @@ FLOORPLAN_CHECK ?= flow/check_floorplan.tcl
 # the scan outputs exist in the RTL only as constants, and scan_en is held low
 LAYOUT_EQUIV = EQUIV_NETLIST=$(BUILD_DIR)/$(CHECK_ODB).v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
 
+# every step runs even after another has failed, and make check fails if any did
 check:
 	@$(TOOLS_PRESENT)
+	$(MAKE) -k check-bench check-gate check-early check-floorplan check-equiv
+
+check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$(DESIGN_TOP).check
+
+check-flow:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) $(CHECK_STAGE)
 	$(MAKE) export-3_place export-$(CHECK_ODB)
+
+check-gate: check-flow
 	@$(call gate_recipe,3_place)
 	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
+
+check-early: check-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(DESIGN_TOP).early
+
+check-floorplan: check-flow
 	@$(call layout_recipe,$(FLOORPLAN_CHECK))
+
+check-equiv: check-flow
 	$(MAKE) equiv $(LAYOUT_EQUIV)
 
 # full sign-off from a clean build, outside CI
