@@ -237,7 +237,15 @@ proc clock_port {iterm} {
 
 proc first_sync_stage {inst} {
   set net [[$inst findITerm D] getNet]
-  expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $::synchronizer_inputs} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set scan_masters [dict values $scan_flop_map]

@@ -126,6 +126,7 @@ set spare_cluster {
 set spare_reach 200.0
 set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
+set synchronizer_inputs {rst_n axi_rst_n}
 
 # routing
 set min_routing_layer Metal1
