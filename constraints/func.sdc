@@ -68,8 +68,8 @@ set_output_delay {*}$register_clock -max 7.8 $axi_outputs
 set_output_delay {*}$register_clock -min 0.0 $axi_outputs
 
 # scan chain outputs
-# no functional receiver reads them; half the core period keeps each chain end
-# near its pin
+# no functional receiver reads them, and half the core period keeps each chain
+# end near its pin
 set core_chains {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_chains "scan_out\[$chain\]"
