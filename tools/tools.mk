@@ -11,7 +11,7 @@ TOOLS_PRESENT = \
 
 # synthesis
 SYNTH_SCRIPT = tools/synth.tcl
-# pads are not read at all; scan flops come in by the layout's swap, and
+# pads are not read at all, scan flops come in by the layout's swap, and
 # sg13g2_slgcp_1 only where the RTL instantiates it
 SYNTH_DONT_USE = sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold \
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* \
