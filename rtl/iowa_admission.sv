@@ -138,8 +138,9 @@ module iowa_admission
   assign ad_admit = ad_valid && !ad_discard && (ad_no_drop || ad_below);
   assign ad_drop = ad_valid && !ad_discard && !ad_admit;
 
-  // S4 and S5 hold the copy in AD, and a close waits for a free-FIFO credit
-  assign ad_hold = ad_valid && ((!ad_discard && !slot_available)
+  // S4 and S5 hold the copy in AD, and a close waits for a free-FIFO credit.
+  // only an admitted copy waits for a slot, so copy_ready follows the compare
+  assign ad_hold = ad_valid && ((ad_admit && !slot_available)
                              || (ad_last && !credit)
                              || (ad_last && ad_multi && count_queue_full[ad_descriptor[1:0]]));
   assign ad_move = ad_valid && !ad_hold;
