@@ -151,6 +151,8 @@ module iowa_mqm_tb;
     finished = 1;
     $display("cycles %0d, descriptors taken %0d, responses %0d with data and %0d empty, core resets %0d",
              cycle, enq_taken, data_responses, empty_responses, core_resets);
+    $display("exact checks: %0d responses (%0d within the stated freedom), %0d last flags (%0d within), %0d events",
+             m.exact_responses, m.loose_responses, m.exact_lasts, m.loose_lasts, m.exact_events);
     if (m.errors == 0)
       $display("BENCH PASS");
     else
@@ -601,6 +603,9 @@ module iowa_mqm_tb;
       if (awvalid && awready_seen) begin
         wop.address_done = 1;
         wop.address_cycle = cycle;
+        // taken while rst_n is taking effect: answered either way and performed or not
+        if (core_state == 1 || core_state == 2)
+          wop.judged = 0;
         if (wop.judged)
           m.write_begin(wop);
       end
@@ -629,6 +634,8 @@ module iowa_mqm_tb;
       if (arvalid && arready_seen) begin
         rop.address_done = 1;
         rop.address_cycle = cycle;
+        if (core_state == 1 || core_state == 2)
+          rop.judged = 0;
       end else if (rready && rvalid_seen) begin
         rop.rdata = s_axi_rdata;
         rop.resp = s_axi_rresp;

@@ -537,7 +537,7 @@
   // after rst_n: CONTROL, a request and a descriptor are all offered while the ports are still not ready
   task automatic recover(bit core, int queue);
     if (core) begin
-      while (core_state != 2)
+      while (core_state != 2 && cycle < core_fall_at + 20)
         @(posedge clk);
       req_persist = 1;
       req_persist_queue = queue;
@@ -569,7 +569,7 @@
     target.settle(old_value);
     new_value = register_target ? ((old_value + 1 + $urandom_range(1000, 0)) & 'hFFF) : $urandom;
 
-    s = next_axi_tick();
+    s = next_axi_tick() + 4;
     fall = s + offset;
     if (port && ((fall & 1) == 0))
       fall++;
@@ -582,13 +582,13 @@
     r.ready_delay = 0;
     w.judged = 0;
     r.judged = 0;
-    wait_until(s - 1);
-    write_ops.push_back(w);
-    read_ops.push_back(r);
     if (core)
       core_pulse(fall);
     if (port)
       axi_pulse(fall);
+    wait_until(s - 1);
+    write_ops.push_back(w);
+    read_ops.push_back(r);
     wait_until(fall + 2);
     recover(core, $urandom_range(NUM_QUEUES - 1, 0));
     wait_op(w);
@@ -624,8 +624,8 @@
         m.fail($sformatf("register written after rst_n (kind %0d, offset %0d) reads 0x%08h, expected 0x%08h",
                          kind, offset, value, new_value));
       if (!late && value != DESC_LIMIT_RESET && !(kind == 0 && w.data_cycle >= fall && value == new_value))
-        m.fail($sformatf("register after rst_n (kind %0d, offset %0d) reads 0x%08h, expected the reset value",
-                         kind, offset, value));
+        m.fail($sformatf("register after rst_n (kind %0d, offset %0d) reads 0x%08h, expected the reset value (write of 0x%08h taken in cycle %0d, answered %0d%s, reset fell in %0d)",
+                         kind, offset, value, new_value, w.address_cycle, w.resp, w.aborted ? ", dropped" : "", fall));
     end else begin
       if (value != old_value && value != new_value)
         m.fail($sformatf("entry after reset (kind %0d, offset %0d) reads 0x%08h, neither old 0x%08h nor new 0x%08h",

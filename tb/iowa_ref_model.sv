@@ -207,8 +207,9 @@ package iowa_ref_model_pkg;
       request = FAR;
     endfunction
 
+    // a copy of an unresolved group race is not known to exist
     function bit admitted_known();
-      return !void_copy && (seen || decision == ADMITTED);
+      return !void_copy && (seen || (decision == ADMITTED && (packet.alternatives == 1 || packet.choice == alternative)));
     endfunction
 
     function bit dropped_known();
@@ -342,11 +343,23 @@ package iowa_ref_model_pkg;
     int reset_end;
     int ready_seen;
 
+    // how many checks were exact
+    int exact_events;
+    int exact_lasts;
+    int loose_lasts;
+    int exact_responses;
+    int loose_responses;
+
     function new();
       now = 0;
       errors = 0;
       messages = 0;
       exact = 0;
+      exact_events = 0;
+      exact_lasts = 0;
+      loose_lasts = 0;
+      exact_responses = 0;
+      loose_responses = 0;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         queues[q] = new();
         queue_profile[q] = new();
@@ -504,7 +517,7 @@ package iowa_ref_model_pkg;
       if (decision == DROPPED && c.seen)
         fail($sformatf("queue %0d sent handle %0d although admission had to drop it",
                        c.queue, c.packet.handle));
-      if (decision == ADMITTED && c.skipped)
+      if (decision == ADMITTED && c.skipped && c.packet.alternatives == 1)
         fail($sformatf("admitted copy of handle %0d for queue %0d was lost (skipped or freed unsent)",
                        c.packet.handle, c.queue));
     endfunction
@@ -729,7 +742,22 @@ package iowa_ref_model_pkg;
 
     function void match_response(int request, int queue, bit empty, bit [47:0] data);
       bit matched;
+      bit decided;
       matched = 0;
+      decided = 1;
+      for (int i = 0; i < queues[queue].copies.size(); i++) begin
+        copy_c d;
+        d = queues[queue].copies[i];
+        if (d.seen || d.dropped_known())
+          continue;
+        if (!d.admitted_known() || visible(d, request) == MAYBE)
+          decided = 0;
+        break;
+      end
+      if (decided)
+        exact_responses++;
+      else
+        loose_responses++;
       for (int i = 0; i < queues[queue].copies.size(); i++) begin
         copy_c d;
         tri_e seeable;
@@ -869,7 +897,7 @@ package iowa_ref_model_pkg;
         d = p.copies[i];
         if (d.void_copy || d.seen)
           continue;
-        if (d.decision == ADMITTED) begin
+        if (d.admitted_known()) begin
           fail($sformatf("handle %0d returned while its admitted copy for queue %0d had not been sent", handle, d.queue));
           continue;
         end
@@ -919,6 +947,8 @@ package iowa_ref_model_pkg;
           bit seen_event;
           held = held_before(c, c.t_lo);
           seen_event = event_at.exists(c.t_lo + 1) && event_at[c.t_lo + 1] == c.queue;
+          if (c.resolved() && held != MAYBE)
+            exact_events++;
           if (c.admitted_known() && held == NO && !seen_event)
             fail($sformatf("no event in cycle %0d for queue %0d, which was empty when handle %0d was written",
                            c.t_lo + 1, c.queue, c.packet.handle));
@@ -936,6 +966,10 @@ package iowa_ref_model_pkg;
         int hi;
         check = last_checks.pop_front();
         count_at(check.queue, null, check.request + 5, lo, hi);
+        if (lo == hi)
+          exact_lasts++;
+        else
+          loose_lasts++;
         if (check.last && lo > 0)
           fail($sformatf("deq_rsp_last for the request of cycle %0d (queue %0d), but the queue held %0d copies at cycle %0d",
                          check.request, check.queue, lo, check.request + 5));
@@ -1017,7 +1051,11 @@ package iowa_ref_model_pkg;
         d = issued[i];
         if (d.void_copy || d.seen)
           continue;
-        if (d.decision == ADMITTED) begin
+        if (d.decision == ADMITTED && d.packet.alternatives > 1 && d.packet.choice == 0) begin
+          fail($sformatf("handle %0d sent no copy of either the old or the new group entry", d.packet.handle));
+          d.packet.choice = -1;
+        end
+        if (d.admitted_known()) begin
           if (!queues[d.queue].reported)
             fail($sformatf("handle %0d for queue %0d was admitted but never sent", d.packet.handle, d.queue));
           queues[d.queue].reported = 1;
