@@ -110,6 +110,7 @@ module iowa_admission
   logic                    ad_admit;
   logic                    ad_drop;
   logic                    ad_hold;
+  logic                    ad_stall;
   logic                    ad_move;
   logic                    ad_dequeue_hit;
   logic                    ad_release_hit;
@@ -138,8 +139,7 @@ module iowa_admission
   assign ad_admit = ad_valid && !ad_discard && (ad_no_drop || ad_below);
   assign ad_drop = ad_valid && !ad_discard && !ad_admit;
 
-  // S4 and S5 hold the copy in AD, and a close waits for a free-FIFO credit.
-  // only an admitted copy waits for a slot, so copy_ready follows the compare
+  // S4 and S5 hold the copy in AD, and a close waits for a free-FIFO credit
   assign ad_hold = ad_valid && ((ad_admit && !slot_available)
                              || (ad_last && !credit)
                              || (ad_last && ad_multi && count_queue_full[ad_descriptor[1:0]]));
@@ -148,7 +148,13 @@ module iowa_admission
   assign close_move = ad_move && ad_last;
 
   assign ar_move = ar_valid && !ad_hold;
-  assign copy_ready = init_done && !(ar_valid && ad_hold);
+
+  // copy_ready leaves the compare out and stops on any copy in AD without a slot,
+  // so a dropped copy still passes at half rate while every slot is taken
+  assign ad_stall = ad_valid && (!slot_available
+                              || (ad_last && !credit)
+                              || (ad_last && ad_multi && count_queue_full[ad_descriptor[1:0]]));
+  assign copy_ready = init_done && !(ar_valid && ad_stall);
 
   // forwarding into AD
   assign enqueue_length = enqueue_descriptor[DESC_LENGTH_LSB +: LENGTH_WIDTH];
