@@ -355,6 +355,13 @@ foreach {members side} $macro_columns {
 }
 puts "channels: $captured capture registers fixed beside their pins"
 
+# the gaps between stacked macros hold no cells, since their wires could only leave sideways
+foreach column $column_boxes {
+  lassign $column column_x0 column_y0 column_x1
+  odb::dbBlockage_create $block [expr {round(($column_x0 - $macro_halo) * $dbu)}] [expr {round(($column_y0 - $macro_halo) * $dbu)}] \
+    [expr {round(($column_x1 + $macro_halo) * $dbu)}] [$core yMax]
+}
+
 # margins above the columns and west of the first
 set top [expr {round(($core_y1 - $macro_edge_space + $macro_halo) * $dbu)}]
 odb::dbBlockage_create $block [$core xMin] $top [expr {round(($x + $macro_edge_space) * $dbu)}] [$core yMax]

@@ -327,6 +327,7 @@ check_placement -verbose
 # timing and congestion
 estimate_parasitics -placement
 report_corner_timing $report_dir/3_place
+set_route_settings
 global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
 
 write_db $build_dir/3_place.odb

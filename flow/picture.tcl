@@ -19,10 +19,7 @@ foreach control {Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2
 save_image -width 2400 {*}$layout_options $picture_dir/$name.png
 
 # congestion after a global route of its own
-set_routing_layers -signal $min_signal_route_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_settings
 global_route -allow_congestion -congestion_report_file $picture_dir/${name}_congestion.rpt
 save_image -width 2400 -display_option {Layers false} -display_option {{Heat Maps/Routing Congestion} true} \
   $picture_dir/${name}_congestion.png

@@ -128,11 +128,18 @@ set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
 set synchronizer_inputs {rst_n axi_rst_n}
 
+# clock tree
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_size 8
+set tree_max_skew 0.15
+
 # routing
 set min_routing_layer Metal1
 set max_routing_layer Metal5
 set min_signal_route_layer Metal2
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # libraries and timing set-up for each stage
 proc read_libraries {} {
@@ -147,9 +154,13 @@ proc read_libraries {} {
   }
 }
 
-proc set_timing_context {{propagated 0}} {
+proc set_timing_context {{tree_built 0}} {
+  # the port budgets follow the tree's mean arrival once it is built
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::sdc_func
-  if {$propagated} {
+  if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   source $::platform_dir/setRC.tcl
@@ -256,4 +267,11 @@ proc join_channel_groups {} {
     }
   }
   puts "channels: $joined buffers joined their channel's group"
+}
+
+proc set_route_settings {} {
+  set_routing_layers -signal $::min_signal_route_layer-$::max_routing_layer -clock $::min_signal_route_layer-$::max_routing_layer
+  foreach {layer adjustment} $::layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
