@@ -67,15 +67,21 @@ set_input_delay {*}$register_clock -min 0.0 $axi_inputs
 set_output_delay {*}$register_clock -max 7.8 $axi_outputs
 set_output_delay {*}$register_clock -min 0.0 $axi_outputs
 
-# scan chain outputs
-# no functional receiver reads them, and half the core period keeps each chain
-# end near its pin
-set core_chains {}
+# scan chains
+# no functional logic uses the chain ends, and half the core period keeps each
+# near its pin
+set core_chain_inputs {}
+set core_chain_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_chains "scan_out\[$chain\]"
+  lappend core_chain_inputs "scan_in\[$chain\]"
+  lappend core_chain_outputs "scan_out\[$chain\]"
 }
-set_output_delay {*}$core_clock -max 3.9 [get_ports $core_chains]
-set_output_delay {*}$core_clock -min 0.0 [get_ports $core_chains]
+set_input_delay {*}$core_clock -max 3.9 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_clock -min 0.0 [get_ports $core_chain_inputs]
+set_output_delay {*}$core_clock -max 3.9 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_clock -min 0.0 [get_ports $core_chain_outputs]
+set_input_delay {*}$register_clock -max 3.9 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_clock -max 3.9 [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[15]}]
 

@@ -26,6 +26,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# chain ends in functional operation, which the specification leaves free
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
 # resets in functional operation: each pin enters a two-stage synchronizer on
 # its own clock, for assertion and release alike
 
