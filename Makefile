@@ -135,7 +135,7 @@ model:
 SIGNOFF_OUT = build/signoff
 CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts.tcl),cts,place))
 CHECK_ODB = $(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place))
-FLOORPLAN_CHECK ?= flow/check_floorplan.tcl
+FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
 
 # the scan outputs exist in the RTL only as constants, and scan_en is held low
 LAYOUT_EQUIV = EQUIV_NETLIST=$(BUILD_DIR)/$(CHECK_ODB).v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
@@ -161,7 +161,7 @@ check-early: check-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(DESIGN_TOP).early
 
 check-floorplan: check-flow
-	@$(call layout_recipe,$(FLOORPLAN_CHECK))
+	@$(call script_recipe,$(FLOORPLAN_CHECK),check_floorplan); grep -h "^check" $(LOG_DIR)/check_floorplan.log
 
 check-equiv: check-flow
 	$(MAKE) equiv $(LAYOUT_EQUIV)
