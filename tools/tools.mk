@@ -98,4 +98,6 @@ EQUIV_RECIPE = \
 SIM_SEED ?= 1
 SIM_RECIPE = \
   mkdir -p $(SIM_DIR) && \
-  poppy sim $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+  poppy sim --threads $(THREADS) -nospecify -I tb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+    --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_DIR)/sim.log 2>&1; \
+  status=$$?; tail -n 5 $(SIM_DIR)/sim.log; exit $$status
