@@ -78,12 +78,7 @@ join_channel_groups
 estimate_parasitics -placement
 
 # spare clusters on a square grid
-# a pitch of reach times 1.34 keeps every point of a grid square within 0.95 of the reach of its centre
 set core [$block getCoreArea]
-set pitch [expr {round($spare_reach * 1.34 * $dbu)}]
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
-
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -93,32 +88,61 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   lappend blocked [$blockage getBBox]
 }
-set region_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes [list $box [lindex [$region getGroups] 0]]
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set logic_area [expr {$logic_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   }
+}
+set cluster_area 0.0
+foreach {cell count} $spare_cluster {
+  set master [$db findMaster $cell]
+  set cluster_area [expr {$cluster_area + $count * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
 proc inside {box x y} {
   expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
 }
 
-set sites {}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
-    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
-    set free 1
-    foreach box $blocked {
-      if {[inside $box $x $y]} {
-        set free 0
-        break
+proc grid_sites {core pitch blocked} {
+  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+  set sites {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
+      set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
+      set free 1
+      foreach box $blocked {
+        if {[inside $box $x $y]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend sites [list $x $y]
       }
     }
-    if {$free} {
-      lappend sites [list $x $y]
-    }
+  }
+  return $sites
+}
+
+# the pitch starts where every point of a grid square lies within 0.95 of the
+# reach of its centre (reach times 1.34), and narrows until the clusters take
+# their share of the cell area
+set share_clusters [expr {$spare_share * $logic_area * (1.0 + $tree_repair_growth) / $cluster_area}]
+set pitch [expr {round($spare_reach * 1.34 * $dbu)}]
+set sites [grid_sites $core $pitch $blocked]
+while {[llength $sites] < $share_clusters && $pitch > 50 * $dbu} {
+  set pitch [expr {$pitch - 5 * $dbu}]
+  set sites [grid_sites $core $pitch $blocked]
+}
+
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list $box [lindex [$region getGroups] 0]]
   }
 }
 
@@ -236,16 +260,7 @@ proc clock_port {iterm} {
 }
 
 proc first_sync_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in $::synchronizer_inputs} {
-      return 1
-    }
-  }
-  return 0
+  expr {[clock_port [$inst findITerm D]] in $::synchronizer_inputs}
 }
 
 set scan_masters [dict values $scan_flop_map]
@@ -316,9 +331,10 @@ foreach {port count} $scan_chains {
   }
 }
 
-# buffer trees, scan_en's among them, and legal places
+# buffer trees, scan_en's among them, timing repair on ideal clocks, and legal places
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 join_channel_groups
 detailed_placement
 optimize_mirroring

@@ -178,6 +178,8 @@ proc report_corner_timing {prefix} {
     report_checks -corner $corner -path_delay max -group_path_count $::report_paths \
       -fields {fanout capacitance slew} -format full_clock_expanded > $prefix.$corner.setup.rpt
     report_checks -corner $corner -path_delay min -group_path_count $::report_paths > $prefix.$corner.hold.rpt
+    report_checks -corner $corner -path_delay max -group_path_count [expr {4 * $::report_paths}] -format end \
+      -unique_paths_to_endpoint > $prefix.$corner.ends.rpt
   }
   set file [open $prefix.summary.rpt w]
   foreach line $summary {
@@ -188,7 +190,8 @@ proc report_corner_timing {prefix} {
 }
 
 # repair buffers join no group, so those that serve only a channel's cells or
-# macros are added to its group before each legalization
+# macros are added to its group before each legalization. Repair reuses
+# buffers on other nets, so earlier members are judged again too.
 proc join_channel_groups {} {
   set block [ord::get_db_block]
   set halo [expr {round(($::macro_halo + 1.0) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -212,9 +215,10 @@ proc join_channel_groups {} {
     }
   }
   set joined 0
+  set left 0
   for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst isFixed] || [$inst isDoNotTouch]} {
         continue
       }
       set inputs {}
@@ -260,13 +264,18 @@ proc join_channel_groups {} {
           set target $groups
         }
       }
-      if {$target ne {}} {
+      set current [$inst getGroup]
+      if {$current ne "NULL" && $current ne $target} {
+        $current removeInst $inst
+        incr left
+      }
+      if {$target ne {} && $current ne $target} {
         $target addInst $inst
         incr joined
       }
     }
   }
-  puts "channels: $joined buffers joined their channel's group"
+  puts "channels: $joined buffers joined a channel's group, $left left one"
 }
 
 proc set_route_settings {} {
