@@ -71,7 +71,7 @@ endef
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(2)
 
 .PHONY: all synth floorplan place cts route final views equiv sim model check signoff clean \
-  check-bench check-flow check-gate check-early check-floorplan check-equiv
+  check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 all: final
 
@@ -141,34 +141,41 @@ CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts
 CHECK_ODB = $(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place))
 FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
 
-# the scan outputs exist in the RTL only as constants, and scan_en is held low
-LAYOUT_EQUIV = EQUIV_NETLIST=$(BUILD_DIR)/$(CHECK_ODB).v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
-
-# every step runs even after another has failed, and make check fails if any did
+# every step runs even after another has failed, and make check fails if any
+# did; the placed layout is checked even when a later stage fails
 check:
 	@$(TOOLS_PRESENT)
-	$(MAKE) -k check-bench check-gate check-early check-floorplan check-equiv
+	$(MAKE) -k check-bench check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$(DESIGN_TOP).check
 
-check-flow:
+check-place:
 	rm -rf $(BUILD_DIR)
-	$(MAKE) $(CHECK_STAGE)
-	$(MAKE) export-3_place export-$(CHECK_ODB)
+	$(MAKE) place
+	$(MAKE) export-3_place
 
-check-gate: check-flow
+check-gate-place: check-place
 	@$(call gate_recipe,3_place)
-	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
 
-check-early: check-flow
+check-early: check-place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(DESIGN_TOP).early
 
-check-floorplan: check-flow
+check-floorplan: check-place
 	@$(call script_recipe,$(FLOORPLAN_CHECK),check_floorplan); grep -h "^check" $(LOG_DIR)/check_floorplan.log
 
-check-equiv: check-flow
-	$(MAKE) equiv $(LAYOUT_EQUIV)
+check-route: check-place
+	$(MAKE) $(CHECK_STAGE)
+	$(MAKE) export-$(CHECK_ODB)
+
+check-gate-route: check-route
+	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
+
+# the last netlist that the flow reached, with scan_en held low and the scan
+# outputs, which the RTL ties low, taken off both sides
+check-equiv: check-place
+	$(MAKE) equiv EQUIV_NETLIST=$$(ls $(BUILD_DIR)/3_place.v $(BUILD_DIR)/4_cts.v $(BUILD_DIR)/5_route.v 2>/dev/null | tail -n 1) \
+	  EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
 
 # full sign-off from a clean build, outside CI
 signoff:
