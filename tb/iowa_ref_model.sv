@@ -1,6 +1,6 @@
 package iowa_ref_model_pkg;
 
-  localparam int NUM_QUEUES = 256;
+  localparam int NUM_QUEUES = 160;
   localparam int NUM_SLOTS = 2048;
   localparam int NUM_HANDLES = 2048;
   localparam int NUM_GROUPS = 1024;
