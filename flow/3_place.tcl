@@ -334,7 +334,7 @@ foreach {port count} $scan_chains {
 # buffer trees, scan_en's among them, timing repair on ideal clocks, and legal places
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 join_channel_groups
 detailed_placement
 optimize_mirroring

@@ -16,6 +16,34 @@ report_clock_skew > $report_dir/4_cts.skew.rpt
 # constraints again, now against the built tree
 set_timing_context 1
 estimate_parasitics -placement
+
+# axi_clk is clk divided outside the block with aligned edges, so its small
+# tree waits at its root for the core tree's mean latency
+set block [ord::get_db_block]
+set target [expr {[mean_clock_arrival clk slow] - $tree_balance_margin}]
+set port_net [[$block findBTerm axi_clk] getNet]
+set root [lindex [$port_net getITerms] 0]
+lassign [[$root getInst] getLocation] x y
+set delays 0
+while {[mean_clock_arrival axi_clk slow] < $target && $delays < 64} {
+  set net [odb::dbNet_create $block axi_clk_delay_$delays]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $tree_delay_cell] axi_clk_delay_$delays]
+  [$cell findITerm A] connect $port_net
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  estimate_parasitics -placement
+  incr delays
+}
+puts [format "tree: %d delay cells put axi_clk at %.3f ns against %.3f ns for clk" $delays \
+  [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
+detailed_placement
+set_timing_context 1
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_channel_groups

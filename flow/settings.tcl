@@ -43,6 +43,7 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 
 # timing
 set setup_margin 0.0
+set place_setup_margin 0.2
 set hold_margin 0.1
 set report_paths 10
 
@@ -133,6 +134,8 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
 set tree_max_skew 0.15
+set tree_delay_cell sg13g2_dlygate4sd3_1
+set tree_balance_margin 0.05
 
 # routing
 set min_routing_layer Metal1
