@@ -46,8 +46,8 @@ script_recipe = \
 gate_recipe = \
   mkdir -p $(LOG_DIR) $(REPORT_DIR) && \
   GATE_STAGE=$(1) $(LAYOUT_SHELL) scripts/flow_gate.tcl > $(LOG_DIR)/$(1)_gate.log 2>&1; \
-  status=$$?; grep "^gate" $(LOG_DIR)/$(1)_gate.log; \
-  [ $$status -eq 0 ] || { tail -n 5 $(LOG_DIR)/$(1)_gate.log; exit 1; }
+  status=$$?; grep "^gate" $(LOG_DIR)/$(1)_gate.log || tail -n 20 $(LOG_DIR)/$(1)_gate.log; \
+  exit $$status
 
 # database to DEF and netlist, for sign-off's early run and the equivalence check
 define EXPORT_SCRIPT
