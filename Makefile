@@ -181,6 +181,7 @@ check-equiv: check-place
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final views
+	$(MAKE) -k sim equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
