@@ -181,8 +181,11 @@ check-equiv: check-place
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final views
-	$(MAKE) -k sim equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	$(MAKE) sim || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
