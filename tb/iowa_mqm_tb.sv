@@ -757,10 +757,14 @@ module iowa_mqm_tb;
 
   // first reset from power-up at its minimum length, then enable
   task automatic start_up();
+    int unsigned id;
     core_rise_at = 9;
     axi_rise_at = 9;
     wait_cycles(10);
     wait_ready(2000);
+    reg_read(ID_ADDR, id);
+    if (id[15:0] != NUM_QUEUES)
+      m.fail($sformatf("ID gives %0d queues, but the model is built for %0d (NUM_QUEUES of the package)", id[15:0], NUM_QUEUES));
     reg_write(CONTROL_ADDR, 1);
   endtask
 
@@ -888,6 +892,7 @@ module iowa_mqm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     m = new();
+    m.trace = $test$plusargs("trace");
 
     rst_n = 1'b0;
     axi_rst_n = 1'b0;

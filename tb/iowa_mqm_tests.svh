@@ -258,13 +258,13 @@
     open_packet_case(0, 1);
     open_packet_case(1, 1);
     open_packet_case(0, 2);
-    strand_case(250);
-    strand_case(251);
+    strand_case(NUM_QUEUES - 10);
+    strand_case(NUM_QUEUES - 9);
 
     // random soak of a few queues with a scheduler that may run ahead
     stream_defaults();
-    gen_queue_lo = 200;
-    gen_queue_hi = 203;
+    gen_queue_lo = NUM_QUEUES - 40;
+    gen_queue_hi = NUM_QUEUES - 37;
     gen_idle_percent = 50;
     sched_on = 1;
     sched_percent = 50;
@@ -309,12 +309,14 @@
     $display("FIGURE one_bank_copies_per_cycle %0.4f", rate);
     drain(4000);
 
-    // 130 packets of 16 copies for 2,048 slots: the walk must wait, dropping nothing
+    // 128 packets of 16 copies take all 2,048 slots; three more copies for an empty queue must wait, dropping nothing
     handle_mode = 0;
     sched_on = 0;
     reg_read(ADMIT_COUNT_ADDR, admitted_before);
-    for (int i = 0; i < 130; i++)
+    for (int i = 0; i < 128; i++)
       enq_fifo.push_back(descriptor(1, 8, 100, $urandom_range(7, 0), 0, 1, 0));
+    for (int i = 0; i < 3; i++)
+      enq_fifo.push_back(descriptor(0, 200, 64 + i, 0, 0, 0, 0));
     while (enq_fifo.size() > 0 || enq_hold_valid)
       @(posedge clk);
     wait_cycles(400);
@@ -322,6 +324,18 @@
     reg_read(ADMIT_COUNT_ADDR, value);
     if (value - admitted_before != NUM_SLOTS)
       m.fail($sformatf("%0d copies admitted with every slot taken, expected %0d", value - admitted_before, NUM_SLOTS));
+
+    // free one slot at a time while the held copies of queue 200 wait
+    for (int i = 0; i < 4; i++) begin
+      int q;
+      q = -1;
+      for (int k = 0; k < 128 && q < 0; k++)
+        if (m.scheduled[k])
+          q = k;
+      if (q >= 0)
+        req_plan[cycle + 3] = q;
+      wait_cycles(40);
+    end
     drain(8000);
 
     // every free slot now sits on the free lists
@@ -590,6 +604,13 @@
     write_ops.push_back(w);
     read_ops.push_back(r);
     wait_until(fall + 2);
+
+    // after axi_rst_n the read-back is offered while the port is still not ready
+    readback = read_op(addr);
+    readback.judged = 0;
+    readback.address_delay = 0;
+    if (port)
+      read_ops.push_back(readback);
     recover(core, $urandom_range(NUM_QUEUES - 1, 0));
     wait_op(w);
     wait_op(r);
@@ -610,9 +631,8 @@
       m.fail($sformatf("read racing a reset (kind %0d, offset %0d) returned 0x%08h, neither 0x%08h nor 0x%08h",
                        kind, offset, r.rdata, old_value, new_value));
 
-    readback = read_op(addr);
-    readback.judged = 0;
-    read_ops.push_back(readback);
+    if (!port)
+      read_ops.push_back(readback);
     wait_op(readback);
     value = readback.rdata;
     if (readback.resp != OKAY)
@@ -726,6 +746,20 @@
       req_plan[c + 4 * i + 1] = (i == 3) ? NUM_QUEUES - 1 : 77 * i;
     end
     wait_until(c + 30);
+
+    // requests for queue numbers at or above NUM_QUEUES, where the port is wide enough to name them
+    if (NUM_QUEUES < (1 << QUEUE_WIDTH)) begin
+      c = cycle + 6;
+      req_plan[c] = NUM_QUEUES;
+      req_plan[c + 1] = (1 << QUEUE_WIDTH) - 1;
+      req_plan[c + 3] = NUM_QUEUES + 1;
+      wait_until(c + 60);
+      read_expect(ERROR_ADDR, 2, "ERROR after requests for queues at or above NUM_QUEUES");
+      reg_write(ERROR_ADDR, 2);
+      wait_cycles(8);
+      read_expect(ERROR_ADDR, 0, "ERROR after clearing BAD_REQUEST");
+    end else
+      $display("queue numbers at or above NUM_QUEUES cannot be named on deq_req_queue; BAD_REQUEST left unexercised");
 
     // unicast descriptors for queues at or above NUM_QUEUES are discarded whole
     enq_fifo.push_back(descriptor(0, NUM_QUEUES, 100, 0, 0, 0, 0));

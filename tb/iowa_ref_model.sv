@@ -1,6 +1,8 @@
 package iowa_ref_model_pkg;
 
   localparam int NUM_QUEUES = 160;
+  // per-queue arrays span every queue number, so that out-of-range numbers index safely
+  localparam int QUEUE_SPACE = 1 << $clog2(NUM_QUEUES);
   localparam int NUM_SLOTS = 2048;
   localparam int NUM_HANDLES = 2048;
   localparam int NUM_GROUPS = 1024;
@@ -300,8 +302,9 @@ package iowa_ref_model_pkg;
     int errors;
     int messages;
     bit exact;
+    bit trace;
 
-    queue_c queues[NUM_QUEUES];
+    queue_c queues[QUEUE_SPACE];
     copy_c issued[$];
     int issue_base;
     int next_order;
@@ -315,12 +318,12 @@ package iowa_ref_model_pkg;
     shadow_c group[NUM_GROUPS];
     shadow_c desc_limit[NUM_PROFILES];
     shadow_c byte_limit[NUM_PROFILES];
-    shadow_c queue_profile[NUM_QUEUES];
+    shadow_c queue_profile[QUEUE_SPACE];
     shadow_c control;
 
-    bit scheduled[NUM_QUEUES];
-    int cleared_at[NUM_QUEUES];
-    int outstanding[NUM_QUEUES];
+    bit scheduled[QUEUE_SPACE];
+    int cleared_at[QUEUE_SPACE];
+    int outstanding[QUEUE_SPACE];
     request_t requests[$];
     last_check_t last_checks[$];
     int event_at[int];
@@ -335,10 +338,10 @@ package iowa_ref_model_pkg;
     int purged_admitted;
     int purged_dropped;
 
-    // error flag history
-    int bad_queue_last;
-    int error_clear_lo;
-    int error_clear_hi;
+    // error flag history: BAD_QUEUE, BAD_REQUEST
+    int flag_last[2];
+    int clear_lo[2];
+    int clear_hi[2];
 
     int reset_end;
     int ready_seen;
@@ -355,12 +358,13 @@ package iowa_ref_model_pkg;
       errors = 0;
       messages = 0;
       exact = 0;
+      trace = 0;
       exact_events = 0;
       exact_lasts = 0;
       loose_lasts = 0;
       exact_responses = 0;
       loose_responses = 0;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int q = 0; q < QUEUE_SPACE; q++) begin
         queues[q] = new();
         queue_profile[q] = new();
       end
@@ -387,7 +391,7 @@ package iowa_ref_model_pkg;
 
     // rst_n forgets every queue, handle and pending response
     function void core_reset();
-      for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int q = 0; q < QUEUE_SPACE; q++) begin
         queues[q].copies.delete();
         queues[q].reported = 0;
         queue_profile[q].set_reset(0);
@@ -419,9 +423,11 @@ package iowa_ref_model_pkg;
       discard_log.delete();
       purged_admitted = 0;
       purged_dropped = 0;
-      bad_queue_last = -FAR;
-      error_clear_lo = -FAR;
-      error_clear_hi = -FAR;
+      for (int b = 0; b < 2; b++) begin
+        flag_last[b] = -FAR;
+        clear_lo[b] = -FAR;
+        clear_hi[b] = -FAR;
+      end
       reset_end = FAR;
       ready_seen = FAR;
     endfunction
@@ -621,10 +627,14 @@ package iowa_ref_model_pkg;
       last_hi = (base_hi >= FAR) ? FAR : base_hi + max_count - 1;
       walk_count += max_count;
       p.walk_end = last_lo;
+      if (trace)
+        $display("trace %0d: enq handle %0d %s target %0d class %0d ingress %0d, %0d copies, first written %0d..%0d",
+                 now, handle, multicast ? "mcast" : "ucast", target, class_number, ingress, counts[0], base_lo,
+                 base_hi);
       if (counts[0] == 0 && (entry_count == 1 || counts[1] == 0)) begin
         p.discarded = 1;
         if (!multicast)
-          bad_queue_last = now;
+          flag_last[0] = now;
         discard_log.push_back('{now + 1, (last_hi < FAR) ? last_hi + 8 : FAR});
       end
       return p;
@@ -811,8 +821,12 @@ package iowa_ref_model_pkg;
       r.cycle = now;
       r.queue = queue;
       r.repeated = requests.size() > 0 && requests[$].cycle == now - 1 && requests[$].queue == queue;
+      if (queue >= NUM_QUEUES)
+        flag_last[1] = now;
       requests.push_back(r);
       outstanding[queue]++;
+      if (trace)
+        $display("trace %0d: request queue %0d", now, queue);
     endfunction
 
     // deq_rsp_ of this cycle; returns 1 when a response for a taken request is due
@@ -831,6 +845,9 @@ package iowa_ref_model_pkg;
         return;
       r = requests.pop_front();
       outstanding[r.queue]--;
+      if (trace)
+        $display("trace %0d: rsp for request %0d queue %0d: valid %0b queue %0d last %0b empty %0b data %012h",
+                 now, r.cycle, r.queue, valid, queue, last, empty, data);
       if (!valid) begin
         fail($sformatf("no response in cycle %0d for the request of cycle %0d (queue %0d)", now, r.cycle, r.queue));
         return;
@@ -839,6 +856,17 @@ package iowa_ref_model_pkg;
         fail($sformatf("response names queue %0d, request of cycle %0d was for queue %0d", queue, r.cycle, r.queue));
       if (empty && data != 0)
         fail($sformatf("empty response for queue %0d carries data %012h", r.queue, data));
+      if (r.queue >= NUM_QUEUES) begin
+        if (!empty || !last)
+          fail($sformatf("request of cycle %0d for queue %0d, at or above NUM_QUEUES, answered empty %0b last %0b, expected 1 1",
+                         r.cycle, r.queue, empty, last));
+        deq_log.push_back('{r.cycle + 1, now + 3});
+        if (empty) begin
+          void'(deq_log.pop_back());
+          empty_log.push_back('{r.cycle + 1, now + 3});
+        end
+        return;
+      end
       if (r.repeated) begin
         if (!empty)
           fail($sformatf("request of cycle %0d named queue %0d again after the previous cycle, but got data",
@@ -871,6 +899,8 @@ package iowa_ref_model_pkg;
 
     function void observe_event(int queue);
       bit found;
+      if (trace)
+        $display("trace %0d: event queue %0d", now, queue);
       event_at[now] = queue;
       found = 0;
       for (int i = 0; i < queues[queue].copies.size(); i++) begin
@@ -879,8 +909,15 @@ package iowa_ref_model_pkg;
         if (!d.dropped_known() && d.t_lo <= now - 1 && d.t_hi >= now - 1)
           found = 1;
       end
-      if (!found)
+      if (!found) begin
         fail($sformatf("event for queue %0d, but no copy for it can have been written in cycle %0d", queue, now - 1));
+        if (trace)
+          for (int i = 0; i < queues[queue].copies.size(); i++)
+            $display("trace   holds handle %0d t %0d..%0d decision %0d seen %0b skipped %0b void %0b",
+                     queues[queue].copies[i].packet.handle, queues[queue].copies[i].t_lo, queues[queue].copies[i].t_hi,
+                     queues[queue].copies[i].decision, queues[queue].copies[i].seen, queues[queue].copies[i].skipped,
+                     queues[queue].copies[i].void_copy);
+      end
     endfunction
 
     // handle taken on free_ in this cycle
@@ -888,6 +925,8 @@ package iowa_ref_model_pkg;
       packet_c p;
       p = live[handle];
       free_log.push_back('{now + 1, now + 4});
+      if (trace)
+        $display("trace %0d: free handle %0d", now, handle);
       if (p == null) begin
         fail($sformatf("handle %0d returned on free_ but not held by the block", handle));
         return 0;
@@ -1146,10 +1185,11 @@ package iowa_ref_model_pkg;
       if (op.strobe != 4'hF)
         return;
       if (addr == ERROR_ADDR) begin
-        if (op.data[0]) begin
-          error_clear_lo = now;
-          error_clear_hi = FAR;
-        end
+        for (int b = 0; b < 2; b++)
+          if (op.data[b]) begin
+            clear_lo[b] = now;
+            clear_hi[b] = FAR;
+          end
         return;
       end
       s = shadow_of(addr);
@@ -1164,8 +1204,9 @@ package iowa_ref_model_pkg;
       if (op.strobe != 4'hF)
         return;
       if (addr == ERROR_ADDR) begin
-        if (op.data[0])
-          error_clear_hi = now;
+        for (int b = 0; b < 2; b++)
+          if (op.data[b])
+            clear_hi[b] = now;
         return;
       end
       s = shadow_of(addr);
@@ -1186,7 +1227,9 @@ package iowa_ref_model_pkg;
         return;
       end
       if (addr == ERROR_ADDR) begin
-        error_clear_hi = FAR;
+        for (int b = 0; b < 2; b++)
+          if (op.data[b])
+            clear_hi[b] = FAR;
         return;
       end
       if (s != null)
@@ -1270,18 +1313,20 @@ package iowa_ref_model_pkg;
           fail($sformatf("STATUS.FREE_SLOTS reads %0d, expected %0d to %0d", value[27:16],
                          NUM_SLOTS - held_hi, NUM_SLOTS - held_lo));
       end else if (addr == ERROR_ADDR) begin
-        bit must_set;
-        bit must_clear;
         if (value & ~32'h3)
           fail($sformatf("ERROR reads 0x%08h with reserved or unnamed bits set", value));
-        if (value[1])
-          fail("ERROR.BAD_REQUEST set, but no request named a queue at or above NUM_QUEUES");
-        must_set = bad_queue_last > -FAR && bad_queue_last + 40 < lo && error_clear_hi < bad_queue_last;
-        must_clear = bad_queue_last == -FAR || (bad_queue_last + 40 < error_clear_lo && error_clear_hi < lo);
-        if (must_set && !value[0])
-          fail("ERROR.BAD_QUEUE clear after a unicast descriptor named a queue at or above NUM_QUEUES");
-        if (must_clear && value[0])
-          fail("ERROR.BAD_QUEUE set with no bad unicast descriptor since it was cleared");
+        // a flag set after the last clearing write must read 1, and one cleared after the last event 0
+        for (int b = 0; b < 2; b++) begin
+          bit must_set;
+          bit must_clear;
+          must_set = flag_last[b] > -FAR && flag_last[b] + 40 < lo && clear_hi[b] < flag_last[b];
+          must_clear = flag_last[b] == -FAR || (flag_last[b] + 40 < clear_lo[b] && clear_hi[b] < lo);
+          if (must_set && !value[b])
+            fail($sformatf("ERROR.%s clear after a queue number at or above NUM_QUEUES", b ? "BAD_REQUEST" : "BAD_QUEUE"));
+          if (must_clear && value[b])
+            fail($sformatf("ERROR.%s set with no queue number at or above NUM_QUEUES since it was cleared",
+                           b ? "BAD_REQUEST" : "BAD_QUEUE"));
+        end
       end else if (addr >= ENQ_COUNT_ADDR && addr <= FREE_COUNT_ADDR) begin
         int admitted;
         int dropped;
