@@ -63,7 +63,10 @@
       "+test=handles",
       "+test=registers",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=multicast +seed=2",
+      "+test=hazards +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
