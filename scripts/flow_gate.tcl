@@ -38,9 +38,15 @@ if {$routed} {
 # figures
 set block [ord::get_db_block]
 set unplaced 0
+set unsupplied 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unsupplied
+    }
   }
 }
 set setup [worst_slack -max -corner slow]
@@ -94,6 +100,9 @@ if {$setup < 0 && "flow_${stage}_setup" ni $pending} {
 if {$clocked && $hold < 0 && "flow_${stage}_hold" ni $pending} {
   lappend failures [format "hold slack %.3f ns at the fast corner" $hold]
 }
+if {$unsupplied > 0} {
+  lappend failures "$unsupplied supply pins are on no net"
+}
 if {$unrouted > 0} {
   lappend failures "$unrouted signal nets are not routed"
 }
@@ -105,12 +114,13 @@ set channel [open $report_dir/$stage.gate w]
 puts $channel [format "setup_slack_ns %.3f" $setup]
 puts $channel [format "hold_slack_ns %.3f" $hold]
 puts $channel "unplaced $unplaced"
+puts $channel "unsupplied_pins $unsupplied"
 puts $channel "unrouted $unrouted"
 puts $channel "router_violations $violations"
 close $channel
 
-puts [format "gate %s: setup %.3f ns, hold %.3f ns, %d unplaced, %d unrouted, %d router violations" \
-  $stage $setup $hold $unplaced $unrouted $violations]
+puts [format "gate %s: setup %.3f ns, hold %.3f ns, %d unplaced, %d supply pins on no net, %d unrouted, %d router violations" \
+  $stage $setup $hold $unplaced $unsupplied $unrouted $violations]
 foreach failure $failures {
   puts "gate $stage fails: $failure"
 }
