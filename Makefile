@@ -68,7 +68,7 @@ define stage
 	fi
 endef
 
-layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(2)
+layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
 .PHONY: all synth floorplan place cts route final views equiv sim model check signoff clean \
   check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
@@ -111,12 +111,12 @@ VIEW_RECIPE = \
   $(foreach corner,$(VIEW_CORNERS),export VIEW_CORNER=$(corner) && $(call script_recipe,scripts/views.tcl,views_$(corner)) &&) true
 
 views: final
-	$(call stage,7_views,$(VIEW_OUTPUTS),$(FINAL_OUTPUTS) scripts/views.tcl $(SDC_FUNC) $(SDC_SHIFT),$(VIEW_RECIPE))
+	$(call stage,7_views,$(VIEW_OUTPUTS),$(FINAL_OUTPUTS) scripts/views.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk,$(VIEW_RECIPE))
 
 # a stage's database as DEF and netlist
 export-%: EXPORT_STAGE = $*
 export-%:
-	$(call stage,$*_export,$(BUILD_DIR)/$*.def $(BUILD_DIR)/$*.v,$(BUILD_DIR)/$*.odb,$(export_recipe))
+	$(call stage,$*_export,$(BUILD_DIR)/$*.def $(BUILD_DIR)/$*.v,$(BUILD_DIR)/$*.odb tools/tools.mk,$(export_recipe))
 
 # equivalence of the last netlist with the RTL
 EQUIV_NETLIST ?= $(SYNTH_DIR)/synth.v
