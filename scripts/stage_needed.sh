@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: stage_needed.sh check|record STAMP OUTPUT... -- INPUT...
-# check prints "needed" or "unchanged"; any other end is an error.
+# check prints needed or unchanged, and any other end is an error.
 # STAGE_SETTINGS is hashed with the input files, so that a changed variable
 # such as the thread count or a tool version also redoes the stage.
 set -euo pipefail
