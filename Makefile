@@ -70,7 +70,7 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
-.PHONY: all synth floorplan place cts route final views equiv sim model check signoff clean \
+.PHONY: all synth floorplan place cts route final views equiv sim model xcheck check signoff clean \
   check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 all: final
@@ -135,6 +135,10 @@ sim:
 model:
 	$(MAKE) -C model
 
+# no control output unknown after reset, four-state
+xcheck:
+	tests/xcheck/run.sh
+
 # continuous integration
 SIGNOFF_OUT = build/signoff
 CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts.tcl),cts,place))
@@ -183,6 +187,7 @@ signoff:
 	$(MAKE) final views
 	status=0; \
 	$(MAKE) sim || status=1; \
+	$(MAKE) xcheck || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	exit $$status
