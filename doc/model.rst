@@ -8,7 +8,7 @@ The messages model
 
 ``model/messages.m`` holds the block at the level of this specification, with the buffer manager and the scheduler around it. The block takes descriptors into a one-entry input register, walks one copy a cycle into its queues, answers each request by the visibility rule of the interface, forms ``deq_rsp_last`` from the count after cycle R+4, sends the response in R+5 and counts the copy down in R+6. Handles go back through the free FIFO under the S2 credit. The scheduler keeps its non-empty set from events and last flags and requests only queues that are marked. The buffer manager sends only handles that it holds.
 
-A message that its receiver does not expect stops the run: a returned handle that is not out, or whose walk is open, or whose copies are still owed; a response to a queue with no request in flight; a response that carries a copy that was not owed.
+A message that its receiver does not expect stops the run. The buffer manager expects no handle that it has not sent, none whose walk is still open and none with a copy still owed. The scheduler expects no response for a queue without a request in flight, and no copy that was not owed.
 
 ============================  ==============================================
 Size                          Value
@@ -41,24 +41,28 @@ Five switches select the timing and the fixes: ``A1_EVENT`` (revision A1 change 
 Properties
 ----------
 
-=====================  ===============================================================  ===========
-Property               Check                                                            Model
-=====================  ===============================================================  ===========
-slot ownership         every slot is in exactly one place; a free slot is in exactly    pipeline
-                       one free structure and a popped slot is held by its queue
-handle ownership       every handle is returned exactly once, after its walk closed     both
-                       and after its last admitted copy was sent
-data                   each response carries the copy that the visibility rule names,  both
-                       and an empty answer only when no copy is visible
-order                  copies of a queue leave in the order that they were admitted    both
-last flag              ``deq_rsp_last`` equals the count after R+4 being zero           pipeline
-events                 an event is raised exactly for a write into an empty queue       pipeline
-non-empty set          a queue that holds a copy is marked, or its event is on the way  messages
-free FIFO              no overflow with ``free_ready`` low                              messages
-copy counts            no decrement below zero, no write-queue overflow, no underflow   pipeline
-                       flag on legal traffic
-deadlock               from every state every handle can still come back                messages
-=====================  ===============================================================  ===========
+==================  ==============================================================  =========
+Property            Check                                                           Model
+==================  ==============================================================  =========
+slot ownership      every slot is in exactly one place, every free slot in exactly  pipeline
+                    one free structure, and a popped slot is the one its queue
+                    holds
+handle ownership    every handle is returned exactly once, after its walk closed    both
+                    and after its last admitted copy was sent
+data                each response carries the copy that the visibility rule names,  both
+                    and an empty answer comes only when no copy is visible
+order               copies of a queue leave in the order in which they were         both
+                    admitted
+last flag           ``deq_rsp_last`` is set exactly when the count after R+4 is     pipeline
+                    zero
+events              an event is raised exactly for a write into an empty queue      pipeline
+non-empty set       a queue that holds a copy is marked, or its event is on the     messages
+                    way
+free FIFO           no overflow while ``free_ready`` is low                         messages
+copy counts         no decrement below zero, no write-queue overflow and no         pipeline
+                    underflow flag on legal traffic
+deadlock            from every state every handle can still come back               messages
+==================  ==============================================================  =========
 
 Results
 -------
