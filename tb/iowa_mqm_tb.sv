@@ -893,6 +893,7 @@ module iowa_mqm_tb;
     void'($urandom(seed));
     m = new();
     m.trace = $test$plusargs("trace");
+    m.a1 = $test$plusargs("a1");
 
     rst_n = 1'b0;
     axi_rst_n = 1'b0;

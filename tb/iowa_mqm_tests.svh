@@ -19,6 +19,21 @@
       @(posedge clk);
   endtask
 
+  // every queue window read back-to-back with the pipeline at rest
+  task automatic sweep_queue_windows();
+    int unsigned value;
+    axi_op_c r;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      r = read_op(QUEUE_COUNT_BASE + 4 * q);
+      r.address_delay = 0;
+      read_ops.push_back(r);
+      r = read_op(QUEUE_BYTES_BASE + 4 * q);
+      r.address_delay = 0;
+      read_ops.push_back(r);
+    end
+    wait_op(r);
+  endtask
+
   task automatic wait_stored(int count, int limit);
     int start;
     start = cycle;
@@ -68,6 +83,7 @@
              real'(data_responses - port_start) / real'(cycle - cycle_start));
     drain(4000);
     check_counters();
+    sweep_queue_windows();
   endtask
 
   // replication, pruning, edit pointers and admission against all eight profiles
@@ -122,12 +138,10 @@
     end
     for (int i = 0; i < 4; i++)
       enq_fifo.push_back(descriptor(1, 16, 200, 1 + (i & 1), 15, 0, i == 3));
+    for (int i = 0; i < 40; i++)
+      enq_fifo.push_back(descriptor(0, $urandom_range(NUM_QUEUES - 1, 64), $urandom_range(9000, 64), 0, 0, 0, 0));
     wait_walk_idle();
-    for (int p = 0; p < NUM_PROFILES; p++) begin
-      reg_read(QUEUE_COUNT_BASE + 4 * (8 * p + 1), value);
-      reg_read(QUEUE_COUNT_BASE + 4 * (8 * p + 2), value);
-      reg_read(QUEUE_BYTES_BASE + 4 * (8 * p + 2), value);
-    end
+    sweep_queue_windows();
     reg_read(DROP_COUNT_ADDR, value);
     reg_read(ADMIT_COUNT_ADDR, value);
 

@@ -303,6 +303,7 @@ package iowa_ref_model_pkg;
     int messages;
     bit exact;
     bit trace;
+    bit a1;
 
     queue_c queues[QUEUE_SPACE];
     copy_c issued[$];
@@ -359,6 +360,7 @@ package iowa_ref_model_pkg;
       messages = 0;
       exact = 0;
       trace = 0;
+      a1 = 0;
       exact_events = 0;
       exact_lasts = 0;
       loose_lasts = 0;
@@ -719,6 +721,12 @@ package iowa_ref_model_pkg;
       tri_e held;
       if (request < c.t_lo)
         return NO;
+      // in A1 a copy is visible from its write cycle, empty queue or not
+      if (a1) begin
+        if (c.t_hi < FAR && request >= c.t_hi)
+          return YES;
+        return (c.t_lo == c.t_hi) ? YES : MAYBE;
+      end
       if (c.t_lo != c.t_hi) begin
         if (c.t_hi < FAR && request >= c.t_hi + 1)
           return YES;
@@ -897,20 +905,26 @@ package iowa_ref_model_pkg;
       end
     endfunction
 
+    function int event_delay();
+      return a1 ? 0 : 1;
+    endfunction
+
     function void observe_event(int queue);
       bit found;
+      int written;
       if (trace)
         $display("trace %0d: event queue %0d", now, queue);
       event_at[now] = queue;
       found = 0;
+      written = now - event_delay();
       for (int i = 0; i < queues[queue].copies.size(); i++) begin
         copy_c d;
         d = queues[queue].copies[i];
-        if (!d.dropped_known() && d.t_lo <= now - 1 && d.t_hi >= now - 1)
+        if (!d.dropped_known() && d.t_lo <= written && d.t_hi >= written)
           found = 1;
       end
       if (!found) begin
-        fail($sformatf("event for queue %0d, but no copy for it can have been written in cycle %0d", queue, now - 1));
+        fail($sformatf("event for queue %0d, but no copy for it can have been written in cycle %0d", queue, written));
         if (trace)
           for (int i = 0; i < queues[queue].copies.size(); i++)
             $display("trace   holds handle %0d t %0d..%0d decision %0d seen %0b skipped %0b void %0b",
@@ -985,15 +999,15 @@ package iowa_ref_model_pkg;
           tri_e held;
           bit seen_event;
           held = held_before(c, c.t_lo);
-          seen_event = event_at.exists(c.t_lo + 1) && event_at[c.t_lo + 1] == c.queue;
+          seen_event = event_at.exists(c.t_lo + event_delay()) && event_at[c.t_lo + event_delay()] == c.queue;
           if (c.resolved() && held != MAYBE)
             exact_events++;
           if (c.admitted_known() && held == NO && !seen_event)
             fail($sformatf("no event in cycle %0d for queue %0d, which was empty when handle %0d was written",
-                           c.t_lo + 1, c.queue, c.packet.handle));
+                           c.t_lo + event_delay(), c.queue, c.packet.handle));
           if ((c.dropped_known() || held == YES) && seen_event)
             fail($sformatf("event in cycle %0d for queue %0d, which was not empty or got no copy (handle %0d)",
-                           c.t_lo + 1, c.queue, c.packet.handle));
+                           c.t_lo + event_delay(), c.queue, c.packet.handle));
         end
         event_order++;
         c = issued_at(event_order);
