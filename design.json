@@ -64,6 +64,7 @@
       "+test=registers",
       "+test=resets",
       "+test=errors",
+      "+test=backpressure",
       "+test=multicast +seed=2",
       "+test=hazards +seed=2",
       "+test=resets +seed=2"

@@ -378,6 +378,8 @@ module iowa_mqm_tb;
     bit offered;
     bit ready;
     offered = free_valid === 1'b1;
+    if (m.trace)
+      $display("trace %0d: enq_ready %0b deq_req_ready %0b free_valid %0b", cycle, enq_ready_seen, deq_req_ready_seen, offered);
     if (core_state == 0 && free_waiting) begin
       if (!offered)
         m.fail($sformatf("free_valid fell before handle %0d was taken", free_waiting_handle));
@@ -603,6 +605,8 @@ module iowa_mqm_tb;
       if (awvalid && awready_seen) begin
         wop.address_done = 1;
         wop.address_cycle = cycle;
+        if (m.trace)
+          $display("trace %0d: write address 0x%04h data 0x%08h taken", cycle, wop.addr, wop.data);
         // taken while rst_n is taking effect: answered either way and performed or not
         if (core_state == 1 || core_state == 2)
           wop.judged = 0;
@@ -617,6 +621,8 @@ module iowa_mqm_tb;
         wop.resp = s_axi_bresp;
         wop.response_cycle = cycle + 1;
         wop.done = 1;
+        if (m.trace)
+          $display("trace %0d: write response %0d for 0x%04h", cycle, wop.resp, wop.addr);
         if (wop.judged) begin
           bit [1:0] expected;
           expected = m.write_response(wop);
@@ -664,10 +670,11 @@ module iowa_mqm_tb;
     drive_free();
     m.step();
     m.step_reads();
-    drive_enqueue();
-    drive_requests();
+    // register writes first, so that a descriptor taken in the cycle of a write's address handshake sees it as open
     if (axi_clk)
       axi_tick();
+    drive_enqueue();
+    drive_requests();
     if (cycle >= max_cycles) begin
       m.fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
       finish_run();
@@ -973,6 +980,7 @@ module iowa_mqm_tb;
       "registers": test_registers();
       "resets": test_resets();
       "errors": test_errors();
+      "backpressure": test_backpressure();
       "smoke": test_smoke();
       default: m.fail($sformatf("unknown test %s", test_name));
     endcase

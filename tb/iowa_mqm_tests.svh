@@ -20,6 +20,16 @@
   endtask
 
   // every queue window read back-to-back with the pipeline at rest
+  // a group entry rewritten under traffic: announced to the model well before the write goes out, because
+  // a descriptor taken shortly before the address handshake may still look the entry up after it landed
+  task automatic race_group(int g, int bitmap, int edit_base);
+    int unsigned entry;
+    entry = {edit_base[15:0], bitmap[15:0]};
+    m.group[g].begin_write(entry, cycle);
+    wait_cycles(32);
+    reg_write(GROUP_BASE + 4 * g, entry);
+  endtask
+
   task automatic sweep_queue_windows();
     int unsigned value;
     axi_op_c r;
@@ -290,6 +300,27 @@
     check_counters();
   endtask
 
+  // exact write cycles while free_ready is low half the time, so that the free-FIFO credit keeps closing the ports
+  task automatic test_backpressure();
+    max_cycles = 30000;
+    start_up();
+    m.exact = 1;
+    m.resync();
+    stream_defaults();
+    gen_queue_lo = NUM_QUEUES - 40;
+    gen_queue_hi = NUM_QUEUES - 37;
+    gen_idle_percent = 50;
+    sched_on = 1;
+    sched_percent = 50;
+    sched_max_outstanding = 3;
+    free_ready_percent = 50;
+    enq_stream = 1;
+    wait_cycles(3000);
+    enq_stream = 0;
+    drain(2000);
+    check_counters();
+  endtask
+
   task automatic test_handles();
     real rate;
     real unused;
@@ -521,8 +552,9 @@
     // group-table writes racing lookups: one copy per packet, old or new entry, never a mix
     set_group(100, 1 << 2, 'h1000);
     set_group(101, 1 << 3, 'h2000);
+    set_group(102, 'hFFFF, 'hFFFF);
     for (int g = 0; g < 4; g++)
-      set_group(g, random_bitmap(2), $urandom_range(65535, 0));
+      set_group(g, random_bitmap(2) | (1 << 13), $urandom_range(65535, 0));
     wait_cycles(20);
     stream_defaults();
     gen_multicast_percent = 70;
@@ -530,16 +562,19 @@
     gen_ingress = 15;
     gen_idle_percent = 20;
     sched_on = 1;
+    free_ready_percent = 70;
     enq_stream = 1;
     for (int i = 0; i < 24; i++) begin
       int q;
       case (i % 4)
-        0: set_group(100, 1 << 6, 'h3000 + i);
-        1: set_group(101, 1 << 3, 'h4000 + i);
-        2: set_group(100, 1 << 2, 'h1000 + i);
-        default: set_group(101, 1 << 3, 'h2000 + i);
+        0: race_group(100, 1 << 6, 'h3000 + i);
+        1: race_group(101, 1 << 3, 'h4000 + i);
+        2: race_group(100, 1 << 13, 'h1000 + i);
+        default: race_group(101, 1 << 3, 'h2000 + i);
       endcase
       wait_cycles($urandom_range(20, 0));
+      reg_read(GROUP_BASE + 4 * $urandom_range(3, 0), value);
+      reg_read(GROUP_BASE + 4 * 102, value);
       q = 8 * (($urandom_range(1, 0) == 0) ? 2 : 6) + $urandom_range(7, 0);
       reg_read(QUEUE_COUNT_BASE + 4 * q, value);
       reg_read(QUEUE_BYTES_BASE + 4 * q, value);
@@ -686,6 +721,7 @@
     for (int g = 0; g < 8; g++)
       gen_groups.push_back(g);
     sched_on = 1;
+    free_ready_percent = 70;
     enq_stream = 1;
     wait_cycles(400);
 

@@ -94,81 +94,112 @@ package iowa_ref_model_pkg;
     return count;
   endfunction
 
-  // register with the window in which its last write may have landed
+  // register with the windows in which its recent writes may have landed
   class shadow_c;
-    int unsigned current;
-    int unsigned previous;
-    int change_lo;
-    int change_hi;
-    bit known;
-    bit previous_known;
-    bit unsettled;
+    int unsigned value_of[$];
+    int landed_lo[$];
+    int landed_hi[$];
+    bit known_of[$];
 
     function new();
-      current = 0;
-      previous = 0;
-      change_lo = -FAR;
-      change_hi = -FAR;
-      known = 0;
-      previous_known = 0;
-      unsettled = 0;
+      value_of.delete();
+      landed_lo.delete();
+      landed_hi.delete();
+      known_of.delete();
+      value_of.push_back(0);
+      landed_lo.push_back(-FAR);
+      landed_hi.push_back(-FAR);
+      known_of.push_back(0);
+    endfunction
+
+    function void settle(int unsigned value);
+      value_of.delete();
+      landed_lo.delete();
+      landed_hi.delete();
+      known_of.delete();
+      value_of.push_back(value);
+      landed_lo.push_back(-FAR);
+      landed_hi.push_back(-FAR);
+      known_of.push_back(1);
     endfunction
 
     function void set_reset(int unsigned value);
-      current = value;
-      previous = value;
-      known = 1;
-      previous_known = 1;
-      change_lo = -FAR;
-      change_hi = -FAR;
-      unsettled = 0;
+      settle(value);
     endfunction
 
     function void begin_write(int unsigned value, int cycle);
-      previous = current;
-      previous_known = known;
-      current = value;
-      known = 1;
-      change_lo = cycle;
-      change_hi = FAR;
-      unsettled = 0;
+      // a write announced ahead keeps the cycle of its announcement
+      if (landed_hi[landed_hi.size() - 1] == FAR && value_of[value_of.size() - 1] == value &&
+          known_of[known_of.size() - 1])
+        return;
+      value_of.push_back(value);
+      landed_lo.push_back(cycle);
+      landed_hi.push_back(FAR);
+      known_of.push_back(1);
+      if (value_of.size() > 8) begin
+        void'(value_of.pop_front());
+        void'(landed_lo.pop_front());
+        void'(landed_hi.pop_front());
+        void'(known_of.pop_front());
+      end
     endfunction
 
     function void end_write(int cycle);
-      change_hi = cycle;
+      landed_hi[landed_hi.size() - 1] = cycle;
     endfunction
 
     // a write that a reset cut off is performed whole or not at all
     function void abandon();
-      unsettled = 1;
-      change_hi = FAR;
+      landed_hi[landed_hi.size() - 1] = FAR;
     endfunction
 
-    function void settle(int unsigned value);
-      current = value;
-      previous = value;
-      known = 1;
-      previous_known = 1;
-      change_lo = -FAR;
-      change_hi = -FAR;
-      unsettled = 0;
-    endfunction
-
-    // values that may be in force at some cycle of [lo, hi]; returns 0 when one is unknown
-    function int values(int lo, int hi, output int unsigned first, output int unsigned second);
-      first = current;
-      second = current;
-      if (!unsettled && lo > change_hi)
-        return known ? 1 : 0;
-      if (!unsettled && hi < change_lo) begin
-        first = previous;
-        second = previous;
-        return previous_known ? 1 : 0;
+    // a write whose data never came is taken back
+    function void revert();
+      if (value_of.size() > 1) begin
+        void'(value_of.pop_back());
+        void'(landed_lo.pop_back());
+        void'(landed_hi.pop_back());
+        void'(known_of.pop_back());
       end
-      first = previous;
-      if (!known || !previous_known)
+    endfunction
+
+    function bit in_force(int index, int lo, int hi);
+      if (landed_lo[index] > hi)
         return 0;
-      return (previous == current) ? 1 : 2;
+      if (index + 1 < value_of.size() && landed_hi[index + 1] < lo)
+        return 0;
+      return 1;
+    endfunction
+
+    function bit possible(int lo, int hi, int unsigned value);
+      for (int i = 0; i < value_of.size(); i++)
+        if (in_force(i, lo, hi) && (!known_of[i] || value_of[i] == value))
+          return 1;
+      return 0;
+    endfunction
+
+    // the distinct values that may be in force at some cycle of [lo, hi]: 0 when one is unknown, 3 for more than two
+    function int values(int lo, int hi, output int unsigned first, output int unsigned second);
+      int count;
+      count = 0;
+      first = value_of[value_of.size() - 1];
+      second = first;
+      for (int i = 0; i < value_of.size(); i++) begin
+        if (!in_force(i, lo, hi))
+          continue;
+        if (!known_of[i])
+          return 0;
+        if (count == 0) begin
+          first = value_of[i];
+          second = value_of[i];
+          count = 1;
+        end else if (value_of[i] != first && (count == 1 || value_of[i] != second)) begin
+          if (count == 1)
+            second = value_of[i];
+          count = (count == 1) ? 2 : 3;
+        end
+      end
+      return count;
     endfunction
   endclass
 
@@ -488,6 +519,8 @@ package iowa_ref_model_pkg;
       end
 
       profile_count = queue_profile[c.queue].values(judge_lo, judge_hi, profiles[0], profiles[1]);
+      if (profile_count == 3)
+        return EITHER;
       if (profile_count == 0) begin
         fail($sformatf("profile of queue %0d is unknown", c.queue));
         return EITHER;
@@ -501,6 +534,8 @@ package iowa_ref_model_pkg;
         int bl_count;
         dl_count = desc_limit[profiles[i] & 7].values(judge_lo, judge_hi, dl[0], dl[1]);
         bl_count = byte_limit[profiles[i] & 7].values(judge_lo, judge_hi, bl[0], bl[1]);
+        if (dl_count == 3 || bl_count == 3)
+          return EITHER;
         for (int a = 0; a < dl_count; a++)
           for (int b = 0; b < bl_count; b++) begin
             if (!(desc_hi < int'(dl[a]) && bytes_hi < int'(bl[b])))
@@ -574,6 +609,10 @@ package iowa_ref_model_pkg;
       end else begin
         // the lookup of a packet held in the input buffer may come some cycles after it was taken
         entry_count = group[target].values(now, now + 16, entries[0], entries[1]);
+        if (entry_count == 3) begin
+          fail($sformatf("bench fault: group %0d changed more than once around one lookup", target));
+          entry_count = 2;
+        end
         if (entry_count == 0) begin
           fail($sformatf("bench fault: group %0d used before it was written", target));
           entry_count = 1;
@@ -1237,7 +1276,7 @@ package iowa_ref_model_pkg;
       s = shadow_of(addr);
       if (!op.data_done) begin
         if (s != null)
-          s.settle(s.previous);
+          s.revert();
         return;
       end
       if (addr == ERROR_ADDR) begin
@@ -1397,9 +1436,9 @@ package iowa_ref_model_pkg;
         int count;
         s = shadow_of(addr);
         count = s.values(lo, hi, first, second);
-        if (count > 0 && value != first && value != second)
+        if (!s.possible(lo, hi, value))
           fail($sformatf("%s gave 0x%08h, expected 0x%08h%s", name, value, first,
-                         (count == 2) ? $sformatf(" or 0x%08h", second) : ""));
+                         (count >= 2) ? $sformatf(" or 0x%08h", second) : ""));
       end
     endfunction
 
