@@ -610,6 +610,8 @@
     wait_cycles(20);
   endtask
 
+  int sweep_outcomes[3][4];
+
   task automatic sweep_case(bit register_target, int kind, int offset);
     int addr;
     int unsigned old_value;
@@ -663,6 +665,11 @@
     recover(core, $urandom_range(NUM_QUEUES - 1, 0));
     wait_op(w);
     wait_op(r);
+
+    if (w.aborted)
+      sweep_outcomes[kind][3]++;
+    else
+      sweep_outcomes[kind][w.resp]++;
 
     // the slave answers SLVERR to what it had taken when the core went into reset
     if (kind == 0) begin
@@ -776,6 +783,9 @@
         for (int offset = -2; offset < span; offset += (kind == 0) ? 1 : 2)
           sweep_case(target, kind, offset);
     enq_stream = 0;
+    for (int kind = 0; kind < 3; kind++)
+      $display("sweep %s: writes answered OKAY %0d, SLVERR %0d, dropped %0d", (kind == 0) ? "rst_n" : (kind == 1) ? "axi_rst_n" : "both",
+               sweep_outcomes[kind][0], sweep_outcomes[kind][2], sweep_outcomes[kind][3]);
     drain(4000);
     check_counters();
   endtask
