@@ -19,8 +19,7 @@
       @(posedge clk);
   endtask
 
-  // every queue window read back-to-back with the pipeline at rest
-  // a group entry rewritten under traffic: announced to the model well before the write goes out, because
+  // a group entry rewritten under traffic is announced to the model well before the write goes out, because
   // a descriptor taken shortly before the address handshake may still look the entry up after it landed
   task automatic race_group(int g, int bitmap, int edit_base);
     int unsigned entry;
@@ -30,6 +29,7 @@
     reg_write(GROUP_BASE + 4 * g, entry);
   endtask
 
+  // every queue window read back-to-back with the pipeline at rest
   task automatic sweep_queue_windows();
     int unsigned value;
     axi_op_c r;

@@ -876,7 +876,7 @@ package iowa_ref_model_pkg;
         $display("trace %0d: request queue %0d", now, queue);
     endfunction
 
-    // deq_rsp_ of this cycle; returns 1 when a response for a taken request is due
+    // deq_rsp_ of this cycle, against the request taken five cycles before
     function void observe_response(bit valid, int queue, bit last, bit empty, bit [47:0] data);
       request_t r;
       last_check_t check;
