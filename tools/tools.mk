@@ -21,7 +21,7 @@ SYNTH_RECIPE = \
   SYNTH_DIR=$(SYNTH_DIR) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   $(FLOW_ENV) gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
     > $(SYNTH_DIR)/synth.log 2>&1 \
-    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
+    || { grep -E "^(ERROR|Warning)" $(SYNTH_DIR)/synth.log | head -n 30; tail -n 5 $(SYNTH_DIR)/synth.log; exit 1; }; \
   awk '$$3 ~ /^(sg13g2_|RM_)/ { total += $$1; if ($$3 ~ /^sg13g2_(buf|tie)/) aside += $$1 } \
     END { printf "cells %d, without buffers and ties %d\n", total, total - aside }' \
     $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/summary.txt; \
