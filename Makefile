@@ -140,19 +140,23 @@ xcheck:
 	tests/xcheck/run.sh
 
 # continuous integration
-SIGNOFF_OUT = build/signoff
+SIGNOFF_OUT = build/$(DESIGN_TOP)/signoff
 CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts.tcl),cts,place))
 CHECK_ODB = $(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place))
 FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
 
-# every step runs even after another has failed, and make check fails if any
-# did; the placed layout is checked even when a later stage fails
+# Every step runs even after another has failed, and make check fails if any
+# did. The placed layout is checked even when a later stage fails. The clean
+# build goes into a folder of its own, so that the stage outputs beside it
+# survive a check.
+CHECK_BUILD_DIR = build/$(DESIGN_TOP)/check
+
 check:
 	@$(TOOLS_PRESENT)
-	$(MAKE) -k check-bench check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
+	$(MAKE) -k BUILD_DIR=$(CHECK_BUILD_DIR) check-bench check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$(DESIGN_TOP).check
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 check-place:
 	rm -rf $(BUILD_DIR)
@@ -163,7 +167,7 @@ check-gate-place: check-place
 	@$(call gate_recipe,3_place)
 
 check-early: check-place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(DESIGN_TOP).early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
 check-floorplan: check-place
 	@$(call script_recipe,$(FLOORPLAN_CHECK),check_floorplan); grep -h "^check" $(LOG_DIR)/check_floorplan.log
