@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 0.23 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_clk}]
 
 # test pins
-# scan_en and test_mode are held low in functional operation. The layout flow
-# sets TEST_PINS_FREE to leave them free, so that the scan shift paths get
-# hold repair at the functional clock as well.
+# scan_en and test_mode are held low in functional operation. Synthesis and
+# layout set TEST_PINS_FREE to leave them free, so that the scan shift paths
+# get hold repair at the functional clock as well.
 if {![info exists ::env(TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
