@@ -145,10 +145,9 @@ CHECK_STAGE = $(if $(wildcard flow/5_route.tcl),route,$(if $(wildcard flow/4_cts
 CHECK_ODB = $(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place))
 FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
 
-# Every step runs even after another has failed, and make check fails if any
-# did. The placed layout is checked even when a later stage fails. The clean
-# build goes into a folder of its own, so that the stage outputs beside it
-# survive a check.
+# every step runs even after another has failed and make check then fails,
+# the placed layout is checked even when a later stage fails, and the clean
+# build has a folder of its own so that the stage outputs beside it survive
 CHECK_BUILD_DIR = build/$(DESIGN_TOP)/check
 
 check:

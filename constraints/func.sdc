@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 0.23 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_clk}]
 
 # test pins
-# scan_en and test_mode are held low in functional operation. Synthesis and
-# layout set TEST_PINS_FREE to leave them free, so that the scan shift paths
-# get hold repair at the functional clock as well.
+# scan_en and test_mode are held low in functional operation, and synthesis
+# and layout set TEST_PINS_FREE to leave them free so that the scan shift
+# paths get hold repair at the functional clock as well
 if {![info exists ::env(TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -86,16 +86,17 @@ set_output_delay {*}$register_clock -max 3.9 [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n is asynchronous and enters a two-stage synchronizer on clk, so it has no
-# clock to be timed against. Its wire to the first stage is bounded to one core
-# period so that the reset takes effect two clk edges after the pin falls.
+# rst_n is asynchronous and enters a two-stage synchronizer on clk, and its
+# wire to the first stage is bounded to one core period so that the reset
+# takes effect two clk edges after the pin falls
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check applies to an asynchronous pin, because the synchronizer
 # resolves any edge that falls inside its window
 set_false_path -hold -from [get_ports rst_n]
-# axi_rst_n is asynchronous and enters a two-stage synchronizer on axi_clk. Its
-# wire to the first stage is bounded to one core period, well inside an axi_clk
-# cycle, so that the reset takes effect two axi_clk edges after the pin falls.
+# axi_rst_n is asynchronous and enters a two-stage synchronizer on axi_clk,
+# and its wire to the first stage is bounded to one core period, well inside
+# an axi_clk cycle, so that the reset takes effect two axi_clk edges after the
+# pin falls
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports axi_rst_n]
 # no hold check applies to an asynchronous pin, because the synchronizer
 # resolves any edge that falls inside its window

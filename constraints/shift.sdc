@@ -30,8 +30,8 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival axi_clk]
 
 # tester ports
-# chain 15 and the register port are on axi_clk and every other port is on clk.
-# The tester drives and samples each at half the shift period.
+# chain 15 and the register port are on axi_clk and every other port is on
+# clk, each driven and sampled by the tester at half the shift period
 set register_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready axi_rst_n scan_in[15]}]
 set register_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* scan_out[15]}]
 set core_inputs {rst_n enq_valid enq_data* free_ready deq_req_valid deq_req_queue*}

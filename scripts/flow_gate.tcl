@@ -1,5 +1,5 @@
-# A miss passes only while signoff/pending lists its key (flow_STAGE_setup,
-# flow_STAGE_hold or flow_STAGE_drc) with its figure and cause.
+# a miss passes only while signoff/pending lists its key (flow_STAGE_setup,
+# flow_STAGE_hold or flow_STAGE_drc) with its figure and cause
 
 set stage $::env(GATE_STAGE)
 set build_dir $::env(BUILD_DIR)
