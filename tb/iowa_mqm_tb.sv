@@ -73,6 +73,7 @@ module iowa_mqm_tb;
   // outputs as seen in this cycle
   bit enq_ready_seen;
   bit deq_req_ready_seen;
+  bit deq_req_ready_before;
 
   // buffer manager
   bit handle_reserved[NUM_HANDLES];
@@ -321,6 +322,7 @@ module iowa_mqm_tb;
     bit rsp_valid;
     bit ev_valid;
     enq_ready_seen = enq_ready === 1'b1;
+    deq_req_ready_before = deq_req_ready_seen;
     deq_req_ready_seen = deq_req_ready === 1'b1;
     rsp_valid = deq_rsp_valid === 1'b1;
     ev_valid = event_valid === 1'b1;
@@ -368,6 +370,9 @@ module iowa_mqm_tb;
         else
           data_responses++;
       end
+      // deq_req_ready falls in normal operation only for the free-FIFO credit, which also stops the walk
+      if (!deq_req_ready_seen || !deq_req_ready_before)
+        m.walk_may_stop();
       if (ev_valid)
         m.observe_event(event_queue);
       m.update_schedule(ev_valid, event_queue, rsp_valid, deq_rsp_queue, deq_rsp_last === 1'b1);
@@ -935,6 +940,7 @@ module iowa_mqm_tb;
     core_resets = 0;
     enq_ready_seen = 0;
     deq_req_ready_seen = 0;
+    deq_req_ready_before = 0;
     for (int h = 0; h < NUM_HANDLES; h++)
       handle_reserved[h] = 0;
     handle_mode = 0;

@@ -471,6 +471,18 @@ package iowa_ref_model_pkg;
       return issued[order - issue_base];
     endfunction
 
+    // the free-FIFO credit may stop the walk for this cycle: every copy not yet surely written may come one later
+    function void walk_may_stop();
+      for (int i = issued.size() - 1; i >= 0; i--) begin
+        if (issued[i].t_hi < now)
+          break;
+        if (issued[i].t_hi < FAR && !issued[i].seen)
+          issued[i].t_hi++;
+      end
+      if (last_hi >= now && last_hi < FAR)
+        last_hi++;
+    endfunction
+
     // pipeline assumed empty from here on, so the next packet starts on the idle rule
     function void resync();
       last_hi = last_lo;
