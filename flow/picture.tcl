@@ -18,8 +18,13 @@ foreach control {Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2
 }
 save_image -width 2400 {*}$layout_options $picture_dir/$name.png
 
-# congestion after a global route of its own
-set_route_settings
-global_route -allow_congestion -congestion_report_file $picture_dir/${name}_congestion.rpt
-save_image -width 2400 -display_option {Layers false} -display_option {{Heat Maps/Routing Congestion} true} \
-  $picture_dir/${name}_congestion.png
+# congestion as estimated from the placed pins, since a global route of the
+# whole block in this session takes over an hour
+set congestion_options [list -display_option {{Heat Maps/Estimated Congestion (RUDY)} true}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} {
+    continue
+  }
+  lappend congestion_options -display_option [list "Layers/[$layer getName]" false]
+}
+save_image -width 2400 {*}$congestion_options $picture_dir/${name}_congestion.png
