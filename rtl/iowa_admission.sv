@@ -287,8 +287,8 @@ module iowa_admission
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) ad_hold |-> ad_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) slot_take |-> slot_available);
-  assert property (@(posedge clk) disable iff (!rst_n) copy_valid && copy_ready |-> copy_discard || 32'(copy_queue) < NUM_QUEUES);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ad_hold |-> ad_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_take |-> slot_available);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_valid && copy_ready |-> copy_discard || 32'(copy_queue) < NUM_QUEUES);
 
 endmodule

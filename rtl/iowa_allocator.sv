@@ -225,9 +225,9 @@ module iowa_allocator
   end
   assign free_slots = free_count;
 
-  assert property (@(posedge clk) disable iff (!rst_n) recycle_count <= 4'(RECYCLE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(recycle_count == 4'(RECYCLE_DEPTH) && release_valid && !recycle_take && !drain));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop_valid && push_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> available);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) recycle_count <= 4'(RECYCLE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(recycle_count == 4'(RECYCLE_DEPTH) && release_valid && !recycle_take && !drain));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop_valid && push_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> available);
 
 endmodule

@@ -280,9 +280,9 @@ module iowa_copy_count
       .b_read_data(read_word[bank])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(count_here && close_here && count_handle[10:2] == enqueue_handle[10:2]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid[WRITE_DEPTH-1] && drain == 1'b0 && (count_here || close_here)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid[WRITE_DEPTH-1] && count_here && close_here && !count_merge && !close_merge));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(count_here && close_here && count_handle[10:2] == enqueue_handle[10:2]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid[WRITE_DEPTH-1] && drain == 1'b0 && (count_here || close_here)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid[WRITE_DEPTH-1] && count_here && close_here && !count_merge && !close_merge));
   end
 
   // CD: newest value for the handle, from the queue, the array writes after the read, or the array
@@ -307,7 +307,7 @@ module iowa_copy_count
 
   assign pending = 2'(read5_valid) + 2'(count_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !count_read_zero);
-  assert property (@(posedge clk) disable iff (!rst_n) enqueue_valid && !enqueue_first |-> record_open && record_handle == enqueue_handle);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !count_read_zero);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enqueue_valid && !enqueue_first |-> record_open && record_handle == enqueue_handle);
 
 endmodule

@@ -289,10 +289,10 @@ module iowa_dequeue
 
   // the head-update loop closes in one cycle: B1 serves a dequeue two cycles
   // after the last, and never one cycle after
-  assert property (@(posedge clk) disable iff (!rst_n) !(dequeue_pop && stage2_popped && stage2_queue == request_held));
-  assert property (@(posedge clk) disable iff (!rst_n) dequeue_allowed && bypass_handoff |-> read_is_two);
-  assert property (@(posedge clk) disable iff (!rst_n) request_loaded && !request_bad && hidden |-> read_is_one);
-  assert property (@(posedge clk) disable iff (!rst_n) dequeue_pop && bypass_link |-> !read_is_one);
-  assert property (@(posedge clk) disable iff (!rst_n) !(bytes_write && stage3_popped && stage3_queue == stage4_queue));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dequeue_pop && stage2_popped && stage2_queue == request_held));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dequeue_allowed && bypass_handoff |-> read_is_two);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_loaded && !request_bad && hidden |-> read_is_one);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dequeue_pop && bypass_link |-> !read_is_one);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bytes_write && stage3_popped && stage3_queue == stage4_queue));
 
 endmodule

@@ -21,21 +21,41 @@ module iowa_free_fifo
   localparam int DEPTH = 16;
 
   logic [HANDLE_WIDTH-1:0] entry [DEPTH];
+  logic [HANDLE_WIDTH-1:0] written [DEPTH+1];
   logic [4:0]              count;
   logic                    pop;
-  logic [4:0]              kept;
   logic [4:0]              close_position;
   logic [4:0]              single_position;
   logic [4:0]              count_position;
+  logic [4:0]              count_pushed;
+  logic [4:0]              count_popped;
   logic [4:0]              count_next;
 
-  // the head entry drives the port, so free_handle comes straight from a register
+  // pushes are placed as if nothing left, and a pop then shifts every entry
+  // down by one, so free_ready only steers the last mux of each entry
   assign pop = free_valid && free_ready;
-  assign kept = count - 5'(pop);
-  assign close_position = kept;
+  assign close_position = count;
   assign single_position = close_position + 5'(close_push);
   assign count_position = single_position + 5'(single_push);
-  assign count_next = count_position + 5'(count_push);
+  assign count_pushed = count_position + 5'(count_push);
+  assign count_popped = count_pushed - 5'd1;
+  assign count_next = pop ? count_popped : count_pushed;
+
+  always_comb begin
+    for (int index = 0; index <= DEPTH; index++) begin
+      if (count_push && 5'(index) == count_position) begin
+        written[index] = count_handle;
+      end else if (single_push && 5'(index) == single_position) begin
+        written[index] = single_handle;
+      end else if (close_push && 5'(index) == close_position) begin
+        written[index] = close_handle;
+      end else if (index < DEPTH) begin
+        written[index] = entry[index];
+      end else begin
+        written[index] = entry[DEPTH-1];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,20 +63,16 @@ module iowa_free_fifo
       free_valid <= 1'b0;
     end else begin
       count <= count_next;
-      free_valid <= count_next != '0;
+      free_valid <= pop ? count_popped != '0 : count_pushed != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (count_push && 5'(index) == count_position) begin
-        entry[index] <= count_handle;
-      end else if (single_push && 5'(index) == single_position) begin
-        entry[index] <= single_handle;
-      end else if (close_push && 5'(index) == close_position) begin
-        entry[index] <= close_handle;
-      end else if (pop) begin
-        entry[index] <= entry[(index + 1) % DEPTH];
+      if (pop) begin
+        entry[index] <= written[index + 1];
+      end else begin
+        entry[index] <= written[index];
       end
     end
   end
@@ -64,7 +80,7 @@ module iowa_free_fifo
   assign free_handle = entry[0];
   assign used = count;
 
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= 5'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) free_valid == (count != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= 5'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid == (count != '0));
 
 endmodule

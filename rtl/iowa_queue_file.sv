@@ -170,8 +170,8 @@ module iowa_queue_file
       assign two_table[queue] = count == COUNT_WIDTH'(2);
 
       // the enqueue side carries the count it expects, so both views must agree
-      assert property (@(posedge clk) disable iff (!rst_n) enqueue_hit |-> enqueue_count == count + 1'b1);
-      assert property (@(posedge clk) disable iff (!rst_n) enqueue_hit |-> count < COUNT_WIDTH'(NUM_SLOTS));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enqueue_hit |-> enqueue_count == count + 1'b1);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enqueue_hit |-> count < COUNT_WIDTH'(NUM_SLOTS));
     end else begin : g_unused
       assign count_table[queue] = '0;
       assign bytes_table[queue] = '0;

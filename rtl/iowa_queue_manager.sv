@@ -407,8 +407,8 @@ module iowa_queue_manager
     assign link_data[SLOT_WIDTH*bank +: SLOT_WIDTH] = read_word[SLOT_WIDTH-1:0];
     assign unused_read_bits = read_word[15:SLOT_WIDTH];
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(ew_here && push_here));
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_here && pop_here));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ew_here && push_here));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_here && pop_here));
   end
 
   // descriptor store: written at EW, read two cycles after DQ
@@ -488,6 +488,6 @@ module iowa_queue_manager
   end
   assign enqueue_credit = credit;
 
-  assert property (@(posedge clk) disable iff (!rst_n) handles_owed <= 6'd16);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) handles_owed <= 6'd16);
 
 endmodule
