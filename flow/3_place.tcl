@@ -346,4 +346,9 @@ report_corner_timing $report_dir/3_place
 set_route_settings
 global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
 
+# supplies of the cells added in this stage
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $build_dir/3_place.odb

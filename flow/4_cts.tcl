@@ -53,4 +53,9 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_timing $report_dir/4_cts
 
+# supplies of the cells added in this stage
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $build_dir/4_cts.odb
