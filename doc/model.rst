@@ -98,7 +98,7 @@ B8 against HU (``pipeline_hu_over_b8``). In A1 timing a DQ in T+1 takes its head
 
 Underflow flag and the open packet (``pipeline_underflow_open``). A departure of the open packet is counted in the open-packet record (B6), but its count read still returns the zero left in the array. The A1 flag, set on any departure that reads zero, fired on legal traffic. The set condition excludes departures that B6 counts.
 
-Requests for one queue in consecutive cycles. The link read of a DQ returns two cycles later, so a DQ of the same queue in the next cycle has no new head, and the plan has no bypass or stall for it. With three handles and ``BACK_TO_BACK`` set (``pipeline_back_to_back``), the model popped the new head a second time, so one copy is sent twice and the next is lost. The requirements state that a queue is never named on consecutive cycles, while the interface allows it. The models assume the requirement. The interface must forbid it, because a stall would break the fixed five-cycle response.
+Requests for one queue in consecutive cycles. The link read of a DQ returns two cycles later, so a DQ of the same queue in the next cycle has no new head, and the plan has no bypass or stall for it. With three handles and ``BACK_TO_BACK`` set (``pipeline_back_to_back``), the model popped the new head a second time, so one copy is sent twice and the next is lost. The requirements state that a queue is never named on consecutive cycles. The interface now forbids it and specifies the outcome: a request for the queue named in the previous cycle gets an empty response and leaves the queue unchanged, because a stall would break the fixed five-cycle response. The models assume the requirement, and the testbench's errors run checks the empty response.
 
 These points were decided while writing the models and are part of this specification:
 
