@@ -741,7 +741,7 @@ This document was checked only for reStructuredText syntax. The RTL, the testben
 Measured results
 ~~~~~~~~~~~~~~~~
 
-This section is filled from the runs recorded in runs/. No run has been recorded yet.
+The figures below come from the runs recorded in runs/ (run r04 unless named). The first synthesis counted about 470 cells a queue, so NUM_QUEUES was set to 160 from the planned 256 (run r01). Timing figures use estimated parasitics and are estimates until the routed layout is extracted.
 
 .. list-table::
    :header-rows: 1
@@ -752,22 +752,22 @@ This section is filled from the runs recorded in runs/. No run has been recorded
      - Measured
    * - instances
      - about 105,000
-     - not yet run
+     - 112,999 placed, 95,216 synthesized
    * - core outline
      - 2:1 at 62%
-     - not yet run
+     - core 3,512.64 x 1,757.70 um, 59.3% at placement with spares, not frozen
    * - worst setup slack, func, slow
      - ≥ 0
-     - not yet run
+     - +0.001 ns after the clock tree, -0.433 ns at placement
    * - worst hold slack, func, fast
      - ≥ 0
-     - not yet run
+     - +0.071 ns after the clock tree
    * - slack on the DQ head and AD decision paths
      - ≥ 0.5 ns
-     - not yet run
+     - not yet measured
    * - static IR drop, each rail
      - ≤ 3%
-     - not yet run
+     - not yet run (no routed layout)
    * - enqueued and dequeued per cycle
      - 1.0
-     - not yet run
+     - 1.0 and 1.0 (bench run workload)
