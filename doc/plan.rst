@@ -258,7 +258,7 @@ Memories
 The macros are 1.824 mm2 in all, from the sizes in their LEF views (416.64 × 191.34 um, 685.49 × 219.77 um and 402.61 × 219.77 um). The link memory uses 11 bits of each word and the copy counts use 5.
 
 Read timing
-   At the slow corner the macros' clock-to-output is 6.36 to 6.70 ns, or up to 7.04 ns with the 5% derate, against a 7.58 ns window. Each read data output therefore goes straight into a capture register beside the macro, inside the wrapper. A read whose address is latched at the end of cycle N is usable in cycle N+2. No logic sits between a macro output and its capture register.
+   At the slow corner the macros' clock-to-output is 6.36 to 6.70 ns, or up to 7.04 ns with the 5% derate, against a 7.58 ns window. Each read data output therefore goes straight into a capture register beside the macro, inside the wrapper. A read whose address is latched at the end of cycle N is usable in cycle N+2. No logic sits between a macro output and its capture register. The macro holds its outputs until its next read, so each capture register loads in every cycle and needs no enable.
 
 Hold
    Address, data and enable setup at the macros are negative, but hold is 0.3 to 1.4 ns at the slow corner. Macro inputs get hold buffers, sized at the slow corner and checked at the fast one. Their delay is paid for by the negative setup, except on the DQ path to the link addresses, whose long wire already gives most of the hold. ``A_DLY`` and ``B_DLY`` are tied to 1.

@@ -1,5 +1,5 @@
 module iowa_mqm #(
-  parameter int NUM_QUEUES = 160,
+  parameter int NUM_QUEUES = 144,
   localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
 ) (
   // clocks and resets

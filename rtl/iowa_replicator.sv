@@ -1,7 +1,7 @@
 module iowa_replicator
   import iowa_pkg::*;
 #(
-  parameter int NUM_QUEUES = 160,
+  parameter int NUM_QUEUES = 144,
   localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
 ) (
   input  logic                   clk,

@@ -8,7 +8,6 @@ module iowa_sram_1p512x32 (
 );
 
   logic [31:0] macro_data;
-  logic        read_pending;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -31,14 +30,10 @@ module iowa_sram_1p512x32 (
   );
 
   // capture register beside the macro
+  // the macro holds its output until its next read, so the capture register
+  // loads every cycle and no enable mux slows the pin's short path
   always_ff @(posedge clk) begin
-    read_pending <= read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+    read_data <= macro_data;
   end
 
 endmodule

@@ -14,8 +14,6 @@ module iowa_sram_2p512x32 (
 
   logic [31:0] a_macro_data;
   logic [31:0] b_macro_data;
-  logic        a_read_pending;
-  logic        b_read_pending;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -55,21 +53,11 @@ module iowa_sram_2p512x32 (
   );
 
   // capture registers beside the macro
+  // the macro holds its outputs until its next read, so the capture registers
+  // load every cycle and no enable mux slows the pin's short path
   always_ff @(posedge clk) begin
-    a_read_pending <= a_read;
-    b_read_pending <= b_read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_read_pending) begin
-      a_read_data <= a_macro_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (b_read_pending) begin
-      b_read_data <= b_macro_data;
-    end
+    a_read_data <= a_macro_data;
+    b_read_data <= b_macro_data;
   end
 
 endmodule

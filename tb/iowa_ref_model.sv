@@ -1,6 +1,6 @@
 package iowa_ref_model_pkg;
 
-  localparam int NUM_QUEUES = 160;
+  localparam int NUM_QUEUES = 144;
   // per-queue arrays span every queue number, so that out-of-range numbers index safely
   localparam int QUEUE_SPACE = 1 << $clog2(NUM_QUEUES);
   localparam int NUM_SLOTS = 2048;
