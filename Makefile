@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 
-THREADS ?= 4
+THREADS ?= 8
 
 # design
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
@@ -70,8 +70,8 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
-.PHONY: all synth floorplan place cts route final views equiv sim model xcheck check signoff clean \
-  check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
+.PHONY: all synth floorplan place cts route final views equiv sim model xcheck scan clock-tree spares check signoff clean \
+  check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 all: final
 
@@ -138,6 +138,21 @@ model:
 # no control output unknown after reset, four-state
 xcheck:
 	tests/xcheck/run.sh
+
+# every scan chain of a layout netlist, shifted in the simulator
+SCAN_NETLIST ?= $(BUILD_DIR)/final/final.v
+
+scan:
+	SCAN_DIR=$(BUILD_DIR)/scan tests/scan/run.sh $(SCAN_NETLIST)
+
+# clock tree and spare cells of a database with its tree built
+LAYOUT_DB ?= $(BUILD_DIR)/6_final.odb
+
+clock-tree:
+	@export CHECK_DB=$(LAYOUT_DB); $(call script_recipe,scripts/report_clock_tree.tcl,report_clock_tree); grep -h "^check" $(LOG_DIR)/report_clock_tree.log
+
+spares:
+	@export CHECK_DB=$(LAYOUT_DB); $(call script_recipe,scripts/check_spares.tcl,check_spares); grep -h "^check" $(LOG_DIR)/check_spares.log
 
 # continuous integration
 SIGNOFF_OUT = build/$(DESIGN_TOP)/signoff

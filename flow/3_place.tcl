@@ -156,6 +156,15 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set occupied([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
 }
+# the channels fill up with repair buffers later, so their whole area counts
+foreach entry $region_boxes {
+  set box [lindex $entry 0]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $bin} {
+    for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $bin} {
+      set occupied([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
+    }
+  }
+}
 foreach key [lsort [array names occupied]] {
   lassign $occupied($key) x y
   set covered 0
@@ -332,9 +341,16 @@ foreach {port count} $scan_chains {
 }
 
 # buffer trees, scan_en's among them, timing repair on ideal clocks, and legal places
+# spare flops keep their size through repair, and are freed again for the tree builder
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 join_channel_groups
 detailed_placement
 optimize_mirroring

@@ -13,13 +13,20 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 report_clock_skew > $report_dir/4_cts.skew.rpt
 
+# spare flops keep their size from here on
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints again, now against the built tree
 set_timing_context 1
 estimate_parasitics -placement
 
 # axi_clk is clk divided outside the block with aligned edges, so its small
 # tree waits at its root for the core tree's mean latency
-set block [ord::get_db_block]
 set target [expr {[mean_clock_arrival clk slow] - $tree_balance_margin}]
 set port_net [[$block findBTerm axi_clk] getNet]
 set root [lindex [$port_net getITerms] 0]

@@ -65,7 +65,7 @@ set frozen_core {}
 
 # floorplan: macros
 set macro_edge_space 40.0
-set macro_channel 100.0
+set macro_channel 130.0
 set macro_pair_space 40.0
 set macro_stack_space 40.0
 set macro_halo 2.0
@@ -112,7 +112,7 @@ set top2_offset 13.6
 set macro_supply_pins {VDD! VDDARRAY! VSS!}
 
 # placement
-set place_density 0.66
+set place_density 0.58
 set spare_cluster {
   sg13g2_sdfrbpq_1 2
   sg13g2_mux2_1    4
@@ -141,7 +141,7 @@ set tree_balance_margin 0.05
 set min_routing_layer Metal1
 set max_routing_layer Metal5
 set min_signal_route_layer Metal2
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # libraries and timing set-up for each stage

@@ -279,8 +279,18 @@ proc driver_of {net} {
   return NULL
 }
 
+# repair may put buffers, delay cells or inverter pairs into a chain link
 proc is_buffer {inst} {
-  regexp {_(buf|dlygate)} [[$inst getMaster] getName]
+  regexp {_(buf|dlygate|inv)[_0-9]} [[$inst getMaster] getName]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 # source of a net, through buffers
@@ -320,7 +330,7 @@ proc scan_loads_of {net {depth 0}} {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found "SCD of [$inst getName]"
     } elseif {$depth < 32 && [is_buffer $inst]} {
-      set output [$inst findITerm X]
+      set output [output_of $inst]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend found {*}[scan_loads_of [$output getNet] [expr {$depth + 1}]]
       }
