@@ -839,6 +839,9 @@ module iowa_mqm_tb;
     int open;
     wait_cycles(16);
     m.count_copies(admitted, dropped, open);
+    $display("counters: enq %0d, admitted %0d, dropped %0d, discarded %0d, dequeued %0d, empty %0d, freed %0d",
+             m.enq_log.size(), admitted, dropped, m.discard_log.size(), m.deq_log.size(), m.empty_log.size(),
+             m.free_log.size());
     read_expect(ENQ_COUNT_ADDR, m.enq_log.size(), "ENQ_COUNT");
     read_expect(ADMIT_COUNT_ADDR, admitted, "ADMIT_COUNT");
     read_expect(DROP_COUNT_ADDR, dropped, "DROP_COUNT");

@@ -331,6 +331,8 @@
     for (int g = 0; g < 8; g++)
       set_group(g, random_bitmap($urandom_range(3, 2)), $urandom_range(65535, 0));
     set_group(8, 'hFFFF, 'h0000);
+    for (int i = 0; i < 4; i++)
+      set_group(9 + i, (1 << i) | (1 << (i + 5)), $urandom_range(65535, 0));
     stream_defaults();
     gen_multicast_percent = 50;
     for (int g = 0; g < 8; g++)
@@ -354,6 +356,22 @@
     $display("FIGURE one_bank_copies_per_cycle %0.4f", rate);
     drain(4000);
 
+    // two copies per packet with every handle in one bank: departures and closes ask that bank for
+    // 1.5 writes a cycle, so its write queue fills and closes must wait
+    stream_defaults();
+    gen_multicast_percent = 100;
+    gen_groups = '{9, 10, 11, 12};
+    gen_ingress = 15;
+    handle_mode = 2;
+    handle_bank = $urandom_range(3, 0);
+    enq_stream = 1;
+    wait_cycles(400);
+    measure(1500, rate, unused);
+    $display("FIGURE one_bank_two_copy_per_cycle %0.4f", rate);
+    if (rate < 0.65)
+      m.fail($sformatf("two-copy packets in one bank flow at %0.4f copies a cycle, below 2/3", rate));
+    drain(4000);
+
     // 128 packets of 16 copies take all 2,048 slots; three more copies for an empty queue must wait, dropping nothing
     handle_mode = 0;
     sched_on = 0;
@@ -361,7 +379,7 @@
     for (int i = 0; i < 128; i++)
       enq_fifo.push_back(descriptor(1, 8, 100, $urandom_range(7, 0), 0, 1, 0));
     for (int i = 0; i < 3; i++)
-      enq_fifo.push_back(descriptor(0, 200, 64 + i, 0, 0, 0, 0));
+      enq_fifo.push_back(descriptor(0, NUM_QUEUES - 1, 64 + i, 0, 0, 0, 0));
     while (enq_fifo.size() > 0 || enq_hold_valid)
       @(posedge clk);
     wait_cycles(400);
@@ -370,7 +388,7 @@
     if (value - admitted_before != NUM_SLOTS)
       m.fail($sformatf("%0d copies admitted with every slot taken, expected %0d", value - admitted_before, NUM_SLOTS));
 
-    // free one slot at a time while the held copies of queue 200 wait
+    // free one slot at a time while the held copies of the last queue wait
     for (int i = 0; i < 4; i++) begin
       int q;
       q = -1;
@@ -390,6 +408,9 @@
     wait_cycles(100);
     measure(1000, rate, unused);
     $display("FIGURE refill_enqueued_per_cycle %0.4f", rate);
+
+    // a long stretch at full rate carries the counters past bit 14 before they are read exactly
+    wait_cycles(13000);
     drain(4000);
 
     // free_ready held low under multicast overload
@@ -405,6 +426,8 @@
     wait_cycles(500);
     drain(8000);
     check_counters();
+    if (m.deq_log.size() < 1 << 14 || m.enq_log.size() < 1 << 14 || m.free_log.size() < 1 << 14)
+      m.fail("bench fault: ENQ_COUNT, DEQ_COUNT or FREE_COUNT was read before it passed bit 14");
   endtask
 
   task automatic test_registers();
@@ -495,8 +518,9 @@
 
     // read-only registers take writes with OKAY and keep their value
     addresses = '{ID_ADDR, STATUS_ADDR, ENQ_COUNT_ADDR, ADMIT_COUNT_ADDR, DROP_COUNT_ADDR, DISCARD_COUNT_ADDR,
-                  DEQ_COUNT_ADDR, EMPTY_COUNT_ADDR, FREE_COUNT_ADDR, QUEUE_COUNT_BASE, QUEUE_COUNT_BASE + 4 * 255,
-                  QUEUE_BYTES_BASE + 4 * 17, QUEUE_BYTES_BASE + 4 * 255};
+                  DEQ_COUNT_ADDR, EMPTY_COUNT_ADDR, FREE_COUNT_ADDR, QUEUE_COUNT_BASE,
+                  QUEUE_COUNT_BASE + 4 * (NUM_QUEUES - 1),
+                  QUEUE_BYTES_BASE + 4 * 17, QUEUE_BYTES_BASE + 4 * (NUM_QUEUES - 1)};
     foreach (addresses[i]) begin
       reg_write(addresses[i], 'hFFFFFFFF);
       reg_read(addresses[i], value);
@@ -802,8 +826,8 @@
     // requests for empty queues, the same queue in consecutive cycles
     c = cycle + 6;
     for (int i = 0; i < 4; i++) begin
-      req_plan[c + 4 * i] = (i == 3) ? NUM_QUEUES - 1 : 77 * i;
-      req_plan[c + 4 * i + 1] = (i == 3) ? NUM_QUEUES - 1 : 77 * i;
+      req_plan[c + 4 * i] = (i == 3) ? NUM_QUEUES - 1 : 47 * i;
+      req_plan[c + 4 * i + 1] = (i == 3) ? NUM_QUEUES - 1 : 47 * i;
     end
     wait_until(c + 30);
 
