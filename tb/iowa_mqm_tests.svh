@@ -253,6 +253,55 @@
     sched_on = 0;
   endtask
 
+  // empty_after_event: q empty, copy A written in T, requests in T+2 and T+4, copy B written in T+6
+  task automatic empty_after_event(int q);
+    int e;
+    wait_walk_idle();
+    e = cycle + 4;
+    enq_plan[e] = descriptor(0, q, 64, 0, 0, 0, 0);
+    enq_plan[e + 6] = descriptor(0, q, 80, 0, 0, 0, 0);
+    req_plan[e + 9] = q;
+    req_plan[e + 11] = q;
+    wait_until(e + 24);
+    if (!m.scheduled[q])
+      m.fail($sformatf("empty_after_event: queue %0d left the scheduler's set while it held a copy", q));
+    req_plan[cycle + 2] = q;
+    wait_until(cycle + 12);
+  endtask
+
+  // same_queue_back_to_back: q holds three copies and is named in two consecutive cycles
+  task automatic same_queue_back_to_back(int q);
+    int c;
+    for (int i = 0; i < 3; i++)
+      enq_fifo.push_back(descriptor(0, q, 64 + i, i, 0, 0, 0));
+    wait_walk_idle();
+    c = cycle + 4;
+    req_plan[c] = q;
+    req_plan[c + 1] = q;
+    for (int i = 0; i < 3; i++)
+      req_plan[c + 3 + 2 * i] = q;
+    wait_until(c + 20);
+  endtask
+
+  // three packets of two copies each in flight at once; their queues are named in turn, each every
+  // second cycle, so every head comes from a link return and copies of one packet leave back to back
+  task automatic three_handle_case(int offset, int class_number);
+    int e;
+    int s;
+    int q;
+    int r;
+    q = 8 * 2 + class_number;
+    r = 8 * 9 + class_number;
+    wait_walk_idle();
+    e = cycle + 4;
+    for (int i = 0; i < 3; i++)
+      enq_plan[e + 2 * i] = descriptor(1, 27, 200 + i, class_number, 15, 0, 0);
+    s = e + 7 + offset;
+    for (int i = 0; i < 12; i++)
+      req_plan[s + i] = (i % 2 == 0) ? q : r;
+    wait_until(s + 32);
+  endtask
+
   task automatic test_hazards();
     int q;
     max_cycles = 60000;
@@ -263,6 +312,7 @@
     set_group(24, 'hFFFF, 'h0200);
     set_group(25, 'h001F, 'h0300);
     set_group(26, 'h003F, 'h0400);
+    set_group(27, (1 << 2) | (1 << 9), 'h0500);
     wait_cycles(20);
     m.resync();
     q = 0;
@@ -284,6 +334,10 @@
     open_packet_case(0, 2);
     strand_case(NUM_QUEUES - 10);
     strand_case(NUM_QUEUES - 9);
+    empty_after_event(NUM_QUEUES - 8);
+    same_queue_back_to_back(NUM_QUEUES - 7);
+    for (int offset = -3; offset <= 3; offset++)
+      three_handle_case(offset, offset + 3);
 
     // random soak of a few queues with a scheduler that may run ahead
     stream_defaults();
@@ -301,11 +355,49 @@
   endtask
 
   // exact write cycles while free_ready is low half the time, so that the free-FIFO credit keeps closing the ports
+  // free_credit_same_cycle: with free_ready low, bad-queue descriptors leave the free FIFO room for
+  // exactly two, then a descriptor and a request for q, which holds one copy, are taken in one cycle;
+  // a descriptor for a bad queue instead fills the FIFO
+  task automatic free_credit_same_cycle(bit fill);
+    int q;
+    int c;
+    int returned_before;
+    int returned;
+    q = NUM_QUEUES - 20 + fill;
+    free_hold_low = 0;
+    enq_fifo.push_back(descriptor(0, q, 64, 0, 0, 0, 0));
+    wait_walk_idle();
+    wait_cycles(8);
+    free_hold_low = 1;
+    for (int i = 0; i < 14; i++)
+      enq_fifo.push_back(descriptor(0, NUM_QUEUES + i, 64, 0, 0, 0, 0));
+    wait_walk_idle();
+    wait_cycles(10);
+    c = cycle + 4;
+    enq_plan[c] = descriptor(0, fill ? NUM_QUEUES + 20 : q, 80, 0, 0, 0, 0);
+    req_plan[c] = q;
+    wait_until(c + 200);
+    returned_before = m.free_log.size();
+    free_hold_low = 0;
+    wait_cycles(40);
+    returned = m.free_log.size() - returned_before;
+    $display("free_credit_same_cycle: %0d handles returned after free_ready rose", returned);
+    if (returned != 15 + fill)
+      m.fail($sformatf("free_credit_same_cycle: %0d handles returned after free_ready rose, expected %0d",
+                       returned, 15 + fill));
+    if (!fill)
+      req_plan[cycle + 2] = q;
+    wait_cycles(20);
+  endtask
+
   task automatic test_backpressure();
     max_cycles = 30000;
     start_up();
     m.exact = 1;
     m.resync();
+    free_credit_same_cycle(0);
+    free_credit_same_cycle(1);
+
     stream_defaults();
     gen_queue_lo = NUM_QUEUES - 40;
     gen_queue_hi = NUM_QUEUES - 37;
@@ -321,6 +413,36 @@
     check_counters();
   endtask
 
+  // s5_hold_queue_moves: exactly three slots free and no requests; packets X and Y each copy to q and
+  // r, so Y's copy for r waits in AD until the request for r in the cycle after X's copy frees a slot
+  task automatic s5_hold_queue_moves();
+    int e;
+    int q;
+    int r;
+    q = 8 * 13 + 7;
+    r = 8 * 14 + 7;
+    sched_on = 0;
+    for (int i = 0; i < 127; i++)
+      enq_fifo.push_back(descriptor(1, 8, 100, $urandom_range(6, 0), 0, 1, 0));
+    for (int i = 0; i < 13; i++)
+      enq_fifo.push_back(descriptor(0, NUM_QUEUES - 2, 64 + i, 0, 0, 0, 0));
+    wait_walk_idle();
+    wait_cycles(100);
+    read_expect(STATUS_ADDR, (3 << 16) | 1, "STATUS with three slots free");
+    e = cycle + 4;
+    enq_plan[e] = descriptor(1, 13, 300, 7, 0, 0, 0);
+    enq_plan[e + 2] = descriptor(1, 13, 400, 7, 0, 0, 0);
+    req_plan[e + 9] = r;
+    for (int i = 0; i < 8; i++)
+      req_plan[e + 10 + i] = (i % 2 == 0) ? q : r;
+    wait_until(e + 8);
+    read_ops.push_back(read_op(QUEUE_COUNT_BASE + 4 * r));
+    wait_until(e + 60);
+    read_expect(QUEUE_COUNT_BASE + 4 * q, 0, "QUEUE_COUNT of q after s5_hold_queue_moves");
+    read_expect(QUEUE_COUNT_BASE + 4 * r, 0, "QUEUE_COUNT of r after s5_hold_queue_moves");
+    drain(8000);
+  endtask
+
   task automatic test_handles();
     real rate;
     real unused;
@@ -333,6 +455,7 @@
     set_group(8, 'hFFFF, 'h0000);
     for (int i = 0; i < 4; i++)
       set_group(9 + i, (1 << i) | (1 << (i + 5)), $urandom_range(65535, 0));
+    set_group(13, (1 << 13) | (1 << 14), 'h7000);
     stream_defaults();
     gen_multicast_percent = 50;
     for (int g = 0; g < 8; g++)
@@ -400,6 +523,8 @@
       wait_cycles(40);
     end
     drain(8000);
+
+    s5_hold_queue_moves();
 
     // every free slot now sits on the free lists
     stream_defaults();
