@@ -70,7 +70,7 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
-.PHONY: all synth floorplan place cts route final views equiv sim model xcheck scan clock-tree spares check signoff clean \
+.PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares check signoff clean \
   check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 all: final
@@ -91,10 +91,13 @@ cts: place
 route: cts
 	$(call stage,5_route,$(BUILD_DIR)/5_route.odb,$(call layout_inputs,5_route,$(BUILD_DIR)/4_cts.odb),$(call layout_recipe,flow/5_route.tcl))
 
+eco: route
+	$(call stage,5_eco,$(BUILD_DIR)/5_eco.odb,$(call layout_inputs,5_eco,$(BUILD_DIR)/5_route.odb),$(call layout_recipe,flow/5_eco.tcl))
+
 FINAL_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v $(BUILD_DIR)/final/final.gds
 
-final: route
-	$(call stage,6_final,$(FINAL_OUTPUTS),$(call layout_inputs,6_final,$(BUILD_DIR)/5_route.odb),$(call layout_recipe,flow/6_final.tcl))
+final: eco
+	$(call stage,6_final,$(FINAL_OUTPUTS),$(call layout_inputs,6_final,$(BUILD_DIR)/5_eco.odb),$(call layout_recipe,flow/6_final.tcl))
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 VIEW_DIR = $(BUILD_DIR)/views
@@ -156,10 +159,8 @@ spares:
 
 # continuous integration
 SIGNOFF_OUT = build/$(DESIGN_TOP)/signoff
-# the level has not routed yet (global route stops on congestion, see
-# signoff/pending), so CI runs the flow as far as the clock tree
-CHECK_STAGE = cts
-CHECK_ODB = $(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place))
+CHECK_STAGE = eco
+CHECK_ODB = $(if $(filter eco,$(CHECK_STAGE)),5_eco,$(if $(filter route,$(CHECK_STAGE)),5_route,$(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place)))
 FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
 
 # every step runs even after another has failed and make check then fails,
@@ -169,10 +170,11 @@ CHECK_BUILD_DIR = build/$(DESIGN_TOP)/check
 
 check:
 	@$(TOOLS_PRESENT)
-	$(MAKE) -k BUILD_DIR=$(CHECK_BUILD_DIR) check-bench check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
+	$(MAKE) -k BUILD_DIR=$(CHECK_BUILD_DIR) check-bench check-gate-place check-early check-floorplan check-route check-gate-route \
+	  check-equiv check-scan check-clock-tree check-spares
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 check-place:
 	rm -rf $(BUILD_DIR)
@@ -195,10 +197,19 @@ check-route: check-place
 check-gate-route: check-route
 	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
 
+check-scan: check-route
+	$(MAKE) scan SCAN_NETLIST=$(BUILD_DIR)/$(CHECK_ODB).v
+
+check-clock-tree: check-route
+	$(MAKE) clock-tree LAYOUT_DB=$(BUILD_DIR)/$(CHECK_ODB).odb
+
+check-spares: check-route
+	$(MAKE) spares LAYOUT_DB=$(BUILD_DIR)/$(CHECK_ODB).odb
+
 # the last netlist that the flow reached, with scan_en held low and the scan
 # outputs, which the RTL ties low, taken off both sides
 check-equiv: check-place
-	$(MAKE) equiv EQUIV_NETLIST=$$(ls $(BUILD_DIR)/3_place.v $(BUILD_DIR)/4_cts.v $(BUILD_DIR)/5_route.v 2>/dev/null | tail -n 1) \
+	$(MAKE) equiv EQUIV_NETLIST=$$(ls $(BUILD_DIR)/3_place.v $(BUILD_DIR)/4_cts.v $(BUILD_DIR)/5_route.v $(BUILD_DIR)/5_eco.v 2>/dev/null | tail -n 1) \
 	  EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
 
 # full sign-off from a clean build, outside CI
@@ -208,6 +219,9 @@ signoff:
 	status=0; \
 	$(MAKE) sim || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan || status=1; \
+	$(MAKE) clock-tree spares || status=1; \
+	CHECK_DEF=$(BUILD_DIR)/final/final.def $(MAKE) -o check-place check-floorplan || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	exit $$status

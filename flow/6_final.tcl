@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 set_thread_count $threads
 
 read_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set_timing_context 1
 set report_dir $build_dir/reports
 set final_dir $build_dir/final
@@ -34,7 +34,7 @@ exec klayout -zz -r $flow_dir/gds_merge.py \
   -rd out=$final_dir/final.gds >@ stdout 2>@ stderr
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_corner_timing $report_dir/6_final
 report_clock_skew > $report_dir/6_final.skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final.electrical.rpt

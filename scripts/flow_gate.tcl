@@ -30,7 +30,7 @@ if {$clocked} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

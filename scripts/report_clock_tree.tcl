@@ -78,7 +78,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set wires "extracted from the routed wires"
 } else {
   estimate_parasitics -placement

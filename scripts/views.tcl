@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $view_dir/model.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 

@@ -70,3 +70,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches 16 chains; the RTL declares the scan ports and ties scan_out low"
+
+# the main DRC rules on every run, as the release run does at this size; the
+# extra rules alone take over an hour on the die
+[decks]
+extra_rules = false

@@ -1,0 +1,67 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+
+read_libraries
+read_db $build_dir/5_route.odb
+set_timing_context 1
+set report_dir $build_dir/reports
+set block [ord::get_db_block]
+
+# timing on the routed wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_timing $report_dir/5_eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_eco_before.electrical.rpt
+
+# placement as routed, to find the cells that repair adds, moves or resizes
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair against the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+join_channel_groups
+detailed_placement
+check_placement -verbose
+
+# the wires of every net on a changed cell are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![info exists before($name)] || $before($name) ne $now} {
+    lappend changed $inst
+  }
+}
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] cells added, moved or resized, $rerouted nets routed again"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/5_eco_antenna.rpt
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_timing $report_dir/5_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_eco.electrical.rpt
+
+write_db $build_dir/5_eco.odb
