@@ -937,6 +937,36 @@
                sweep_outcomes[kind][0], sweep_outcomes[kind][2], sweep_outcomes[kind][3]);
     drain(4000);
     check_counters();
+    test_mode_reset();
+  endtask
+
+  // with test_mode high both resets come straight from their pins, so the readies fall before the
+  // next clock edge instead of two edges later
+  task automatic test_mode_reset();
+    int fall;
+    bit [4:0] before_fall;
+    bit [4:0] after_fall;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    fall = next_axi_tick() + 4;
+    if ((fall & 1) == 0)
+      fall++;
+    core_pulse(fall);
+    axi_pulse(fall);
+    wait_until(fall - 1);
+    #(period_ns / 4.0);
+    before_fall = {enq_ready, deq_req_ready, s_axi_awready, s_axi_wready, s_axi_arready};
+    #(period_ns / 2.0);
+    after_fall = {enq_ready, deq_req_ready, s_axi_awready, s_axi_wready, s_axi_arready};
+    if (before_fall !== 5'b11111)
+      m.fail($sformatf("test_mode reset: readies %05b before the reset pins fell, expected all high", before_fall));
+    if (after_fall !== 5'b00000)
+      m.fail($sformatf("test_mode reset: readies %05b before the first clock edge after the reset pins fell", after_fall));
+    // released through the synchronizers, as in functional operation
+    wait_until(fall + 4);
+    test_mode = 1'b0;
+    recover(1, 5);
+    check_counters();
   endtask
 
   task automatic test_errors();
