@@ -61,7 +61,7 @@ set tree_repair_growth 0.15
 set spare_share 0.02
 
 # the outline is fixed at RTL freeze: {core width, core height} in um, empty until then
-set frozen_core {}
+set frozen_core {3419.04 1708.56}
 
 # floorplan: macros
 set macro_edge_space 40.0
@@ -143,6 +143,10 @@ set max_routing_layer Metal5
 set min_signal_route_layer Metal2
 set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# routed repair
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
 # libraries and timing set-up for each stage
 proc read_libraries {} {
