@@ -33,7 +33,7 @@ set root [lindex [$port_net getITerms] 0]
 lassign [[$root getInst] getLocation] x y
 set delays 0
 while {[mean_clock_arrival axi_clk slow] < $target && $delays < 64} {
-  set net [odb::dbNet_create $block axi_clk_delay_$delays]
+  set net [odb::dbNet_create $block axi_clk_delayed_$delays]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $net
