@@ -103,6 +103,7 @@ module iowa_mqm_tb;
   int sched_percent;
   int sched_max_outstanding;
   int sched_pointer;
+  int sched_parity;
   int req_plan[int];
   bit req_persist;
   int req_persist_queue;
@@ -438,6 +439,8 @@ module iowa_mqm_tb;
     for (int i = 0; i < NUM_QUEUES; i++) begin
       int q;
       q = (sched_pointer + i) % NUM_QUEUES;
+      if (sched_parity >= 0 && (q & 1) != sched_parity)
+        continue;
       if (m.outstanding[q] >= sched_max_outstanding)
         continue;
       if (m.requests.size() > 0 && m.requests[$].cycle == cycle - 1 && m.requests[$].queue == q)
@@ -959,6 +962,7 @@ module iowa_mqm_tb;
     sched_percent = 100;
     sched_max_outstanding = 1;
     sched_pointer = 0;
+    sched_parity = -1;
     req_persist = 0;
     req_persist_queue = 0;
     data_responses = 0;

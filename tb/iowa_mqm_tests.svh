@@ -44,6 +44,31 @@
     wait_op(r);
   endtask
 
+  // serve only the queues of one parity, then read every window while the others still hold copies,
+  // so that a queue's counts are seen to ignore the releases of other queues
+  task automatic partial_drain(int parity, int limit);
+    int start;
+    bit busy;
+    sched_on = 1;
+    sched_percent = 100;
+    sched_max_outstanding = 1;
+    sched_parity = parity;
+    start = cycle;
+    $display("partial drain of parity %0d from %0d held copies", parity, m.stored());
+    do begin
+      wait_cycles(8);
+      busy = m.requests.size() > 0;
+      for (int q = parity; q < NUM_QUEUES; q += 2)
+        busy |= m.scheduled[q];
+    end while (busy && cycle - start < limit);
+    if (busy)
+      m.fail($sformatf("queues of parity %0d not drained in %0d cycles", parity, limit));
+    sched_on = 0;
+    sched_parity = -1;
+    wait_cycles(16);
+    sweep_queue_windows();
+  endtask
+
   task automatic wait_stored(int count, int limit);
     int start;
     start = cycle;
@@ -127,6 +152,9 @@
     enq_stream = 1;
     wait_cycles(2500);
     enq_stream = 0;
+    wait_walk_idle();
+    partial_drain(0, 3000);
+    partial_drain(1, 3000);
     drain(3000);
     m.resync();
 
