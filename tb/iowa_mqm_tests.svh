@@ -382,7 +382,6 @@
     check_counters();
   endtask
 
-  // exact write cycles while free_ready is low half the time, so that the free-FIFO credit keeps closing the ports
   // free_credit_same_cycle: with free_ready low, bad-queue descriptors leave the free FIFO room for
   // exactly two, then a descriptor and a request for q, which holds one copy, are taken in one cycle;
   // a descriptor for a bad queue instead fills the FIFO
@@ -418,6 +417,7 @@
     wait_cycles(20);
   endtask
 
+  // exact write cycles while free_ready is low half the time, so that the free-FIFO credit keeps closing the ports
   task automatic test_backpressure();
     max_cycles = 30000;
     start_up();
