@@ -351,6 +351,60 @@ repair_timing -setup -setup_margin $place_setup_margin
 foreach inst $spare_flops {
   $inst setDoNotTouch 0
 }
+
+# macro pins held constant get tie cells of their own, one to every few pins
+# beside them, since one tie cell along a macro's edge left its pins slow edges
+set tie_masters [list [lindex $tie_low_cell 0] [lindex $tie_high_cell 0]]
+set tie_count 0
+foreach net [$block getNets] {
+  set driver NULL
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend pins [list $y $x $iterm [[$iterm getInst] getName]]
+    }
+  }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters || [llength $pins] == 0} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set output [[$driver getMTerm] getName]
+  set group_pins {}
+  set pins [lsort -index 3 [lsort -real -index 0 $pins]]
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_pins_per_cell} {
+    set members [lrange $pins $first [expr {$first + $tie_pins_per_cell - 1}]]
+    lassign [lindex $members 0] y x
+    set name tie_macro_[incr tie_count]
+    set tie [odb::dbInst_create $block $master $name]
+    set tie_net [odb::dbNet_create $block $name]
+    [$tie findITerm $output] connect $tie_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+    $tie setLocation [expr {round($x)}] [expr {round($y)}]
+    $tie setPlacementStatus PLACED
+    foreach entry $region_boxes {
+      set box [lindex $entry 0]
+      if {$x >= [$box xMin] - 5 * $dbu && $x <= [$box xMax] + 5 * $dbu && $y >= [$box yMin] && $y <= [$box yMax]} {
+        [lindex $entry 1] addInst $tie
+        break
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "ties: $tie_count tie cells beside macro pins"
 join_channel_groups
 detailed_placement
 optimize_mirroring

@@ -10,7 +10,8 @@ set report_dir $build_dir/reports
 # the library's fanout limit of 8 binds the tree's leaves too
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
-  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+  -max_sink_slew $tree_sink_slew -max_skew $tree_max_skew
 report_clock_skew > $report_dir/4_cts.skew.rpt
 
 # spare flops keep their size from here on
@@ -48,6 +49,12 @@ while {[mean_clock_arrival axi_clk slow] < $target && $delays < 64} {
 }
 puts [format "tree: %d delay cells put axi_clk at %.3f ns against %.3f ns for clk" $delays \
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
+
+# in shift mode the tester drives the resets in step with the delayed trees,
+# so each reset pin gets a delay cell for hold at its synchronizer
+foreach pin {rst_n axi_rst_n} {
+  set cell [insert_buffer -buffer_cell $reset_delay_cell -net $pin -buffer_name ${pin}_delay -net_name ${pin}_delayed]
+}
 detailed_placement
 set_timing_context 1
 estimate_parasitics -placement

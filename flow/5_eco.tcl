@@ -53,11 +53,11 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells added, moved or resized, $rerouted nets routed again"
 global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+finish_route $report_dir/5_route_drc.rpt
 check_antennas -report_file $report_dir/5_eco_antenna.rpt
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -22,15 +22,14 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
-repair_antennas sg13g2_antennanp -ratio_margin 10
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 
 # fillers go in before the detailed route, and without decaps, which break Metal1 spacing
 filler_placement $fill_cells
 global_connect
 
 # detailed route
-detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+finish_route $report_dir/5_route_drc.rpt
 check_antennas -report_file $report_dir/5_route_antenna.rpt
 
 estimate_parasitics -global_routing

@@ -42,6 +42,7 @@ set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
 
 # timing
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set setup_margin 0.0
 set place_setup_margin 0.2
 set hold_margin 0.1
@@ -68,7 +69,7 @@ set macro_edge_space 40.0
 set macro_channel 130.0
 set macro_pair_space 40.0
 set macro_stack_space 40.0
-set macro_halo 2.0
+set macro_halo 3.0
 set channel_depth 3
 
 # kinds by master and instance path; banks are numbered by the path's last index
@@ -125,6 +126,7 @@ set spare_cluster {
   sg13g2_a21oi_1   1
 }
 set spare_reach 200.0
+set tie_pins_per_cell 4
 set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
 set synchronizer_inputs {rst_n axi_rst_n}
@@ -136,12 +138,16 @@ set tree_cluster_size 8
 set tree_max_skew 0.15
 set tree_delay_cell sg13g2_dlygate4sd3_1
 set tree_balance_margin 0.05
+set tree_sink_slew 0.15
+set tree_cluster_diameter 80
+set reset_delay_cell sg13g2_dlygate4sd3_1
 
 # routing
 set min_routing_layer Metal1
 set max_routing_layer Metal5
 set min_signal_route_layer Metal2
 set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
@@ -171,6 +177,15 @@ proc set_timing_context {{tree_built 0}} {
     set_propagated_clock [all_clocks]
   }
   source $::platform_dir/setRC.tcl
+
+  # the platform's via resistance is a tenth of the kit's figure per cut, so
+  # estimates and extraction take the kit's, as sign-off does
+  foreach {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
   set_dont_use $::dont_use_cells
 }
 
@@ -289,5 +304,19 @@ proc set_route_settings {} {
   set_routing_layers -signal $::min_signal_route_layer-$::max_routing_layer -clock $::min_signal_route_layer-$::max_routing_layer
   foreach {layer adjustment} $::layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# detailed route, then diodes and the route again for what it left
+proc finish_route {report_file} {
+  detailed_route -output_drc $report_file -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin $::antenna_margin
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route -output_drc $report_file -bottom_routing_layer $::min_routing_layer \
+      -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
   }
 }
