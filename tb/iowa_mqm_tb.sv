@@ -328,7 +328,7 @@ module iowa_mqm_tb;
     rsp_valid = deq_rsp_valid === 1'b1;
     ev_valid = event_valid === 1'b1;
 
-    if (core_state == 1 && cycle >= core_fall_cycle + 3)
+    if (core_state == 1 && cycle >= core_fall_cycle + 2)
       core_state = 2;
     if (core_state == 2 && core_rise_cycle > core_fall_cycle && cycle >= core_rise_cycle + 2)
       core_state = 3;
@@ -505,7 +505,7 @@ module iowa_mqm_tb;
     arready_seen = s_axi_arready === 1'b1;
     rvalid_seen = s_axi_rvalid === 1'b1;
 
-    if (axi_state == 1 && cycle >= axi_fall_cycle + 6)
+    if (axi_state == 1 && cycle >= axi_fall_cycle + 4)
       axi_state = 2;
     if (axi_state == 2 && axi_rise_cycle > axi_fall_cycle && cycle >= axi_rise_cycle + 6)
       axi_state = 0;
