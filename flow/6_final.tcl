@@ -12,6 +12,17 @@ file mkdir $final_dir
 global_connect
 check_placement -verbose
 
+# a netlist reader refuses a net that shares its name with an instance
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # the database and DEF are written before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $final_dir/final.def

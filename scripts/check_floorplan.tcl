@@ -324,9 +324,9 @@ foreach {clock count} $scan_chains {
     set last {}
     set ended 0
     while {$length <= $scan_flops} {
-      set loads [loads_through_buffers $net SCD 8]
+      set loads [loads_through_buffers $net SCD 32]
       if {$loads eq {}} {
-        if {[lsearch -exact [ports_through_buffers $net 8] $scan_out] >= 0} {
+        if {[lsearch -exact [ports_through_buffers $net 32] $scan_out] >= 0} {
           set ended 1
         }
         break
