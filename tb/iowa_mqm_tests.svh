@@ -523,6 +523,18 @@
       m.fail($sformatf("two-copy packets in one bank flow at %0.4f copies a cycle, below 2/3", rate));
     drain(4000);
 
+    // with seven unicast packets for every three of two copies the bank sees about 0.7 writes for each
+    // copy, since a single copy writes no count, so the walk must keep its full rate
+    gen_multicast_percent = 30;
+    handle_bank = $urandom_range(3, 0);
+    enq_stream = 1;
+    wait_cycles(400);
+    measure(1500, rate, unused);
+    $display("FIGURE one_bank_mixed_per_cycle %0.4f", rate);
+    if (rate < 0.98)
+      m.fail($sformatf("mixed packets in one bank flow at %0.4f copies a cycle, below the full rate", rate));
+    drain(4000);
+
     // 128 packets of 16 copies take all 2,048 slots; three more copies for an empty queue must wait, dropping nothing
     handle_mode = 0;
     sched_on = 0;
