@@ -154,7 +154,7 @@ Port                Dir  Description
 
 The slave holds one write and one read at a time. Write address and write data are taken independently, in either order or together. ``s_axi_awready`` and ``s_axi_wready`` are high while their channel holds nothing and neither reset is asserted. Once both halves are taken, the write is performed and answered on the B channel, and both channels stay not ready until the response has been taken. ``s_axi_arready`` is high while no read is held and neither reset is asserted, and stays low from the read's handshake until its data has been taken. Response latency is not fixed. The two low address bits are ignored.
 
-A write whose ``s_axi_wstrb`` is not ``1111`` changes nothing and gets SLVERR. A write to a read-only register changes nothing and gets OKAY. An address that the map below does not name, or a queue window entry for queue ``NUM_QUEUES`` or above, gets SLVERR, and a read there returns zero.
+Every register and window entry is one 32-bit word, and address bits 1 and 0 are ignored. A write whose ``s_axi_wstrb`` is not ``1111`` changes nothing and gets SLVERR. A write to a read-only register changes nothing and gets OKAY. An address that the map below does not name, or a queue window entry for queue ``NUM_QUEUES`` or above, gets SLVERR, and a read there returns zero.
 
 A write and a read that are held together may be performed in either order, whether or not they name the same address. A master that needs the new value must wait for the write response before it issues the read.
 

@@ -75,3 +75,10 @@ reason = "the layout swaps every flop for a scan flop and stitches 16 chains; th
 # extra rules alone take over an hour on the die
 [decks]
 extra_rules = false
+
+# registers are 32 bits wide and word-aligned, so the byte offset is never read
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and window entry is one 32-bit word, and the interface ignores address bits 1 and 0"
