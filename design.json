@@ -65,6 +65,7 @@
       "+test=resets",
       "+test=errors",
       "+test=backpressure",
+      "+test=depth",
       "+test=multicast +seed=2",
       "+test=hazards +seed=2",
       "+test=resets +seed=2"

@@ -994,6 +994,7 @@ module iowa_mqm_tb;
       "resets": test_resets();
       "errors": test_errors();
       "backpressure": test_backpressure();
+      "depth": test_depth();
       "smoke": test_smoke();
       default: m.fail($sformatf("unknown test %s", test_name));
     endcase

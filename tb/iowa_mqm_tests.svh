@@ -595,6 +595,50 @@
       m.fail("bench fault: ENQ_COUNT, DEQ_COUNT or FREE_COUNT was read before it passed bit 14");
   endtask
 
+  // every queue holds more than 128 copies once and one queue holds all 2,048, so each count bit of
+  // every queue's low byte and every bit of one whole count is crossed while requests are served
+  task automatic depth_batch(int first, int last, int copies);
+    int held[$];
+    int q;
+    sched_on = 0;
+    for (q = first; q <= last; q++)
+      held.push_back(0);
+    for (int i = 0; i < copies * (last - first + 1); i++) begin
+      do
+        q = $urandom_range(last, first);
+      while (held[q - first] >= copies);
+      held[q - first]++;
+      enq_fifo.push_back(descriptor(0, q, $urandom_range(1518, 64), $urandom_range(7, 0), 0, 0, 0));
+    end
+    wait_walk_idle();
+    wait_cycles(16);
+    for (q = first; q <= last; q++) begin
+      read_expect(QUEUE_COUNT_BASE + 4 * q, copies, $sformatf("QUEUE_COUNT of queue %0d when full", q));
+      read_ops.push_back(read_op(QUEUE_BYTES_BASE + 4 * q));
+    end
+    // one queue alone is named every second cycle, as often as the interface allows
+    if (first == last) begin
+      int c;
+      c = cycle + 4;
+      for (int i = 0; i < copies; i++)
+        req_plan[c + 2 * i] = first;
+      wait_until(c + 2 * copies + 8);
+    end
+    drain(2 * copies * (last - first + 1) + 2000);
+  endtask
+
+  task automatic test_depth();
+    max_cycles = 90000;
+    start_up();
+    m.exact = 1;
+    m.resync();
+    stream_defaults();
+    for (int first = 0; first < NUM_QUEUES; first += 15)
+      depth_batch(first, (first + 14 < NUM_QUEUES) ? first + 14 : NUM_QUEUES - 1, 129);
+    depth_batch(NUM_QUEUES / 2, NUM_QUEUES / 2, NUM_SLOTS);
+    check_counters();
+  endtask
+
   task automatic test_registers();
     int unsigned value;
     int unsigned expected;
