@@ -149,18 +149,24 @@ foreach region [$block getRegions] {
 # cells that no grid site reaches get a cluster of their own, in bins of 20 um
 set bin [expr {20 * $dbu}]
 set reach [expr {$spare_reach * 0.95 * $dbu}]
+# every point where the flow may still put a cell counts, the channels and the
+# strips beside the macros too, since the tree and repair fill them later
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    continue
+    lappend macro_boxes [$inst getBBox]
   }
-  lassign [$inst getLocation] x y
-  set occupied([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
 }
-# the channels fill up with repair buffers later, so their whole area counts
-foreach entry $region_boxes {
-  set box [lindex $entry 0]
-  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $bin} {
-    for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $bin} {
+for {set x [expr {[$core xMin] + $bin / 2}]} {$x < [$core xMax]} {incr x $bin} {
+  for {set y [expr {[$core yMin] + $bin / 2}]} {$y < [$core yMax]} {incr y $bin} {
+    set free 1
+    foreach box $macro_boxes {
+      if {[inside $box $x $y]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
       set occupied([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
     }
   }

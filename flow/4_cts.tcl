@@ -53,7 +53,9 @@ puts [format "tree: %d delay cells put axi_clk at %.3f ns against %.3f ns for cl
 # in shift mode the tester drives the resets in step with the delayed trees,
 # so each reset pin gets a delay cell for hold at its synchronizer
 foreach pin {rst_n axi_rst_n} {
-  set cell [insert_buffer -buffer_cell $reset_delay_cell -net $pin -buffer_name ${pin}_delay -net_name ${pin}_delayed]
+  for {set k 0} {$k < $reset_delay_cells} {incr k} {
+    insert_buffer -buffer_cell $reset_delay_cell -net $pin -buffer_name ${pin}_delay_$k -net_name ${pin}_delayed_$k
+  }
 }
 detailed_placement
 set_timing_context 1

@@ -21,7 +21,49 @@ foreach inst [$block getInsts] {
 # repair against the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# the address pins carry long Metal2 inside the macro, so each gets a diode
+# beside it, which the router's own antenna check does not ask for
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    set name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [string match tie_* [$net getName]]} {
+      continue
+    }
+    set listed 0
+    foreach pattern $eco_diode_pins {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master macro_diode_[incr diodes]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {round($x)}] [expr {round($y)}]
+    $diode setPlacementStatus PLACED
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] - 5 * [[ord::get_db_tech] getDbUnitsPerMicron] && $x <= [$box xMax] + 5 * [[ord::get_db_tech] getDbUnitsPerMicron]
+            && $y >= [$box yMin] && $y <= [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $diode
+        }
+      }
+    }
+  }
+}
+puts "eco: $diodes diodes beside macro address pins"
+global_connect
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 join_channel_groups

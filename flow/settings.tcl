@@ -126,7 +126,7 @@ set spare_cluster {
   sg13g2_a21oi_1   1
 }
 set spare_reach 200.0
-set tie_pins_per_cell 4
+set tie_pins_per_cell 2
 set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
 set synchronizer_inputs {rst_n axi_rst_n}
@@ -141,6 +141,7 @@ set tree_balance_margin 0.05
 set tree_sink_slew 0.15
 set tree_cluster_diameter 80
 set reset_delay_cell sg13g2_dlygate4sd3_1
+set reset_delay_cells 2
 
 # routing
 set min_routing_layer Metal1
@@ -151,8 +152,12 @@ set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
-set eco_setup_margin 0.05
+# sign-off's extraction read the worst path 0.28 ns slower than the flow's
+# own on the routed layout of run r07, so the routed repair keeps that in hand
+set eco_setup_margin 0.35
 set eco_hold_margin 0.05
+set eco_slew_margin 20
+set eco_diode_pins {A_ADDR* B_ADDR*}
 
 # libraries and timing set-up for each stage
 proc read_libraries {} {

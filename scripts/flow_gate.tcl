@@ -29,6 +29,12 @@ if {$clocked} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the kit's via resistance per cut, as the flow and sign-off extract with
+source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 if {$routed} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {

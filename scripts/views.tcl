@@ -23,6 +23,12 @@ set ::clock_tree_built 1
 read_sdc $view_dir/model.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the kit's via resistance per cut, as the flow and sign-off extract with
+source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
