@@ -145,8 +145,10 @@ module iowa_mqm_tb;
     end
   end
 
+  // a four-state simulator sees clk fall from X at time 0, which must not count as a cycle, or the
+  // rising edges of axi_clk move from odd to even cycles
   always @(negedge clk)
-    if (!finished)
+    if (!finished && $realtime > 0)
       tick();
 
   function automatic void finish_run();
