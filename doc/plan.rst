@@ -557,7 +557,26 @@ A port's register sits beside its pins, except the event register, which sits be
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle at 62% utilization, spare cells and macros included, and is fixed from measured area at RTL freeze. The figures below are the plan's estimates.
+The outline is a 2:1 rectangle at 62% utilization, spare cells and macros included, and is fixed from measured area at RTL freeze.
+
+.. list-table:: Outline at RTL freeze, from the routed layout of run r05
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - standard cells with spares, routed (run r05)
+     - 1,799,711 um2
+   * - macros
+     - 1,823,820 um2
+   * - core area at 62%
+     - 5,844,405 um2, on the site and row grid 5,841,675 um2
+   * - core
+     - 3,419.04 × 1,708.56 um (7,123 sites, 452 rows)
+   * - die (10 um margin, on the grid)
+     - 3,439.20 × 1,731.24 um, 5.954 mm2
+
+The figures below are the plan's estimates from before the trial layout.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +622,7 @@ The 18 macros are 8.4 mm wide end to end, more than the free edges can hold. The
      - copy-count banks 0 and 1, copy-count banks 2 and 3
      - 846, 846 um
 
-The two columns of each pair face each other across a vertical channel of 100 um that opens south toward the logic, and the pairs stand 40 um apart back to back. The block of columns is 10 × 219.77 + 5 × 100 + 4 × 40 = 2,858 um wide and 846 um deep, and it keeps 40 um from the north and east core edges. Each channel holds its macros' capture registers, address and write-data registers and hold buffers, and is a placement region for those cells alone, so that the placer does not fill it with other logic. Channel wiring runs south on Metal2 and Metal4, and Metal5 crosses the macros. The group table stands at the upper west edge, its two macros rotated and stacked (191 × 874 um), 40 um from the core edge, with pins east toward the replicator.
+The two columns of each pair face each other across a vertical channel of 130 um that opens south toward the logic, and the pairs stand 40 um apart back to back. The block of columns is 10 × 219.77 + 5 × 130 + 4 × 40 = 3,008 um wide and 846 um deep, and it keeps 40 um from the north and east core edges. The channels were 100 um in the first routed trial. About 200 nets leave each channel, and at 100 um global routing overflowed in every channel (run r05), so they were widened into the margin that the east edge left. Each channel holds its macros' capture registers, address and write-data registers and hold buffers, and is a placement region for those cells alone, so that the placer does not fill it with other logic. Channel wiring runs south on Metal2 and Metal4, and Metal5 crosses the macros. The group table stands at the upper west edge, its two macros rotated and stacked (191 × 874 um), 40 um from the core edge, with pins east toward the replicator.
 
 The queue file takes the centre, under the link and descriptor columns. The enqueue input and replicator sit at the south-west behind the buffer manager's pins, and the dequeue unit at the south-east behind the scheduler's pins. The copy-count columns stand at the east end above the dequeue unit, and its free FIFO feeds the free pins at the east end of the buffer manager's group. The register file and the AXI4-Lite slave sit at the west. Trial placement checks this arrangement against congestion before the outline is frozen.
 
@@ -736,12 +755,17 @@ These are the plan's estimates. Trial synthesis and placement replace them.
    * - spare clusters
      - about 218
 
-This document was checked only for reStructuredText syntax. The RTL, the testbench, the models and the flow are being written from it, and none of the figures above has been measured.
+The measured figures that replace these estimates follow.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 1a9e79e, which set NUM_QUEUES to 144 and made the capture registers load in every cycle. The outline was then frozen from the routed layout of run r05, as the floorplan section gives. Any later RTL change needs a reason from a sign-off report, a review finding or a failing test, and a note in runs/.
 
 Measured results
 ~~~~~~~~~~~~~~~~
 
-The figures below come from the runs recorded in runs/ (run r04 unless named). The first synthesis counted about 470 cells a queue, so NUM_QUEUES was set to 160 from the planned 256 (run r01). Timing figures use estimated parasitics and are estimates until the routed layout is extracted.
+The figures below come from run r08 (the layout of commit ea09569) unless named. The first synthesis counted about 470 cells a queue, and 144 queues, one service queue for each port, brought the placed instances nearest 105,000. Timing figures are sign-off's, on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -752,22 +776,22 @@ The figures below come from the runs recorded in runs/ (run r04 unless named). T
      - Measured
    * - instances
      - about 105,000
-     - 112,999 placed, 95,216 synthesized
-   * - core outline
-     - 2:1 at 62%
-     - core 3,512.64 x 1,757.70 um, 59.3% at placement with spares, not frozen
+     - 104,231 placed, 113,459 routed without fillers, 87,086 synthesized
+   * - outline and utilization
+     - 2:1 at 62% with spares
+     - core 3,419.04 × 1,708.56 um, 62.3% routed
    * - worst setup slack, func, slow
      - ≥ 0
-     - +0.001 ns after the clock tree, -0.433 ns at placement
-   * - worst hold slack, func, fast
+     - -0.267 ns (30 endpoints, into the per-queue clock gates)
+   * - worst hold slack, fast
      - ≥ 0
-     - +0.071 ns after the clock tree
+     - +0.038 ns func, +0.036 ns shift
    * - slack on the DQ head and AD decision paths
      - ≥ 0.5 ns
      - not yet measured
    * - static IR drop, each rail
      - ≤ 3%
-     - not yet run (no routed layout)
+     - 0.28%
    * - enqueued and dequeued per cycle
      - 1.0
      - 1.0 and 1.0 (bench run workload)

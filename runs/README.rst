@@ -1,7 +1,7 @@
 Runs
 ====
 
-``runs.csv`` holds one row for each run that decided something. Setup figures are the slow corner (1.08 V, 125 C) in functional mode with 5% derates, hold the worse of slow and fast, all from the flow's own timing with estimated parasitics, so they are estimates until sign-off extracts the routed layout. Overflow is the global router's total overflow in tracks. Cell area counts standard cells without macros and without spares.
+``runs.csv`` holds one row for each run that decided something. Setup figures are the slow corner (1.08 V, 125 C) in functional mode with 5% derates, hold the worse of slow and fast. Runs r01 to r05 give the flow's own timing; r06 to r08 give sign-off's, on its own extraction. Overflow is the global router's total overflow in tracks. Cell area counts standard cells without macros and without spares.
 
 Each record below gives the cause, the fix and the figures before and after.
 
@@ -9,3 +9,29 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r02_trial_placement_256.rst``: the trial placement at 256 queues.
 - ``r03_route_congestion_160.rst``: the first attempt to route, which stopped on congestion.
 - ``r04_ci_flow_160.rst``: the flow as CI runs it, through the clock tree.
+- ``r05_route_144.rst``: the first routed layout, at 144 queues, and the routed repair stage.
+- ``r06_signoff_first.rst``: the first whole sign-off run, and the fixes it called for.
+- ``r07_signoff_frozen.rst``: sign-off on the frozen outline.
+- ``r08_signoff_eco.rst``: sign-off with the routed repair's margins; the figures of the README.
+
+``signoff.csv`` is written by ``signoff run --record`` (run r08) and is committed as that command wrote it. ``r08_final.png`` is the routed layout of run r08, drawn by ``flow/picture.tcl``.
+
+Failing runs of the project's own layout checks
+-----------------------------------------------
+
+Each check was run on copies of the clock-tree database of the 144-queue build, spoiled by a scratch script outside the repository:
+
+=====================================================  ==============================================================================
+Bad input                                              Line printed
+=====================================================  ==============================================================================
+a descriptor macro's B_CLK moved to a far leaf net     ``check macro_descriptor_high_0: FAIL, B_CLK 1.201 ns after its capture registers' mean at slow``
+a group-table A_CLK moved onto the clk port net        ``check macro_group_table_0: FAIL, A_CLK is fed from the port net clk, off the tree``
+one link macro deleted                                 ``check macro_count: FAIL, 17 macros, the floorplan has 18``
+the typical SRAM views hidden                          ``check corners: FAIL, timed at slow, fast ..., typical views missing``
+one spare cluster removed                              ``check spare_reach: FAIL, 89 cells beyond reach``
+a spare input moved off its tie                        ``check spare_inputs_tied: FAIL, 1 inputs untied``
+a spare flop's clock moved to the port net             ``check spare_flop_clock: FAIL, 1 of 272``
+a spare flop's scan enable left open                   ``check spare_flop_chain: FAIL, 1 problems``
+=====================================================  ==============================================================================
+
+The spare check also failed on real layouts: in run r05's build (24 cells of the east channel up to 258.6 um from a spare, and a spare flop resized by repair) and in run r07 (three clock leaf buffers east of the copy-count columns, 237.9 um away). The flow then changed, and run r08 passes.

@@ -3,3 +3,7 @@ r01,9b9f5a7,NUM_QUEUES 256,synthesis,-0.775,-52.6,,,,2216000,140638,r01_first_sy
 r02,5e15e81,NUM_QUEUES 256,clock tree,-0.668,-101.28,0.060,,,,,r02_trial_placement_256.rst
 r03,5e15e81,NUM_QUEUES 160,global route (stopped),0.029,0.00,0.079,27353,,,,r03_route_congestion_160.rst
 r04,48cb468,NUM_QUEUES 160,clock tree,0.001,0.00,0.071,,,1835209,112999,r04_ci_flow_160.rst
+r05,f5fe389,NUM_QUEUES 144,detailed route and routed repair,0.065,0.00,0.035,3870,0,,,r05_route_144.rst
+r06,f5fe389,NUM_QUEUES 144,whole sign-off,-0.412,,-0.080,,111,1799711,,r06_signoff_first.rst
+r07,a9e364f,NUM_QUEUES 144 frozen outline,whole sign-off,-0.159,,-0.046,,0,1828674,113691,r07_signoff_frozen.rst
+r08,ea09569,NUM_QUEUES 144 frozen outline,whole sign-off,-0.267,,0.036,,0,1815603,113459,r08_signoff_eco.rst
