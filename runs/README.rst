@@ -35,3 +35,5 @@ a spare flop's scan enable left open                   ``check spare_flop_chain:
 =====================================================  ==============================================================================
 
 The spare check also failed on real layouts: in run r05's build (24 cells of the east channel up to 258.6 um from a spare, and a spare flop resized by repair) and in run r07 (three clock leaf buffers east of the copy-count columns, 237.9 um away). The flow then changed, and run r08 passes.
+
+The floorplan check failed on a copy of run r08's final DEF in which one descriptor macro was turned from R90 to R0 (``check macro_orientation: FAIL``, with the overlaps and halo cells that follow). The four-state check failed on a copy of the RTL in which ``enq_ready`` had no reset and held its own value (``XCHECK ERROR cycle 24: core control output unknown: enq_ready x``). An earlier spoiled copy, in which the register loaded its own value ANDed with an enable that is low after reset, passed, since the output is then known to be 0.

@@ -49,7 +49,7 @@ The project's own checks, on the layout of commit ea09569 (the four-state check 
 | spare share, mix, reach, clock leaves and chains | `make spares` | pass |
 | outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass |
 
-The scan, clock-tree and spare checks were seen to fail on bad inputs (`tools/README.rst` and `runs/README.rst` give those runs), and the floorplan check failed once on a real layout when its chain trace stopped after 8 buffers (`runs/r07_signoff_frozen.rst`). Failing runs of the four-state and floorplan checks on deliberately bad inputs are not recorded here. The design is one flat level, so flat timing across a hierarchy does not apply.
+Each was seen to fail on a bad input (`tools/README.rst` and `runs/README.rst` give those runs). The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building
 
