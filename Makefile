@@ -40,6 +40,9 @@ SIM_DIR = $(BUILD_DIR)/sim
 
 include tools/tools.mk
 
+# rules of the hand-off views and of revision A1
+include $(sort $(wildcard mk/*.mk))
+
 # what every stage script reads from its environment
 export DESIGN_TOP BUILD_DIR SYNTH_DIR LOG_DIR REPORT_DIR THREADS
 export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR MACROS

@@ -1,5 +1,5 @@
 # IOWA-MQM sign-off limits, from the specification's targets.
-# The A1 respin's configuration includes this same file.
+# The A1 respin's limits include this file.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -94,3 +94,10 @@ min = 1.0
 [[goal]]
 figure = "bench_dequeued_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 62% utilization with spares, 2:1 core
+# (core 3,419.04 x 1,708.56 um, die 3,439.20 x 1,731.24 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 5954081
