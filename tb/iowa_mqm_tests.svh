@@ -567,6 +567,13 @@
     s5_hold_queue_moves();
 
     // every free slot now sits on the free lists
+    //
+    // two allocator faults cannot be seen at the ports, so no run looks for them. A pop of a bank-3
+    // slot that waits for every link read, not only for one of bank 3, still keeps up with the walk:
+    // each link read belongs to a dequeue whose slot is released and taken before any popped slot, so
+    // the cycles without a link read cover every pop that the walk needs, and the popped-slot buffer
+    // covers the lag. list_busy without its reset is cleared at the first clock edge of any legal
+    // rst_n, because the clock runs through the reset and the cleared list counts allow no pop.
     stream_defaults();
     enq_stream = 1;
     sched_on = 1;
