@@ -7,6 +7,7 @@
     "rtl/iowa_sram_2p512x16.sv",
     "rtl/iowa_clock_gate.sv",
     "rtl/iowa_reset_sync.sv",
+    "rtl/iowa_queue_decode.sv",
     "rtl/iowa_enqueue_input.sv",
     "rtl/iowa_replicator.sv",
     "rtl/iowa_register_file.sv",

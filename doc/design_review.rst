@@ -1,7 +1,7 @@
 IOWA-MQM design review record
 =============================
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (areas and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then corrected. Findings R1 to R10 come from that review. Findings R11 to R15 come from a later reading of the corrected plan, and the IOWA-MQM specification fixes them as its design decisions 1 to 5.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (areas and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then corrected. Findings R1 to R10 come from that review. Findings R11 to R15 come from a later reading of the corrected plan, and the IOWA-MQM specification fixes them as its design decisions 1 to 5. Findings from R16 on come from sign-off runs of the layout, and each names its run.
 
 No finding was set aside. The review did not cover the register map, the timing of the scan shift mode or the A1 patch scripts in detail, because the plan left those to the design. Later work that changes the architecture is reviewed the same way and added here.
 
@@ -91,3 +91,8 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
      - major
      - Decision 5. Asserting ``rst_n`` releases every handle, and the buffer manager must be reset with the block or reclaim every handle that it had sent.
      - bench run resets, with a buffer-manager model whose handle pool persists across the reset
+   * - R16
+     - Run r08: the enables of the queue file's clock gates miss setup by up to 0.267 ns at the slow corner (30 endpoints). Each is a registered queue number compared with the gate's queue and or-ed over seven writers, against a gate clock about 1.2 ns earlier than its flops.
+     - major
+     - Every writer keeps its queue number decoded in registers loaded with the number (16 low lines and one line per group of 16), and a queue's write enable is an and of two lines (``iowa_queue_decode``).
+     - assertions on each decoded register in every bench run; the equivalence check of the routed netlist; setup at the gate enables in the next sign-off run

@@ -172,7 +172,7 @@ The scheduler never names one queue in two consecutive cycles. The head update l
 Registers
 ---------
 
-The register map, with its fields and reset values, is in the IOWA-MQM interface, section Register map. The registers sit in the clk domain, in the register file. ERROR bit 2 is reserved in A0 for the A1 underflow flag, and its read path takes a tied-low net that A1 reconnects.
+The register map, with its fields and reset values, is in the IOWA-MQM interface, section Register map. The registers sit in the clk domain, in the register file. ERROR bit 2 is reserved in A0 for the A1 underflow flag and reads 0. A1 adds the flag's flop and its read term.
 
 Queue windows are read through a read path of their own, beside those of AR, DQ and the last flag. It has a cycle of its own in the register file's sequence and carries no budget beyond one cycle. A group-table access takes a lookup cycle of its bank (S3).
 
@@ -680,21 +680,21 @@ A0 keeps the following for A1.
    * - Item in A0
      - A0 use
      - A1 use
-   * - hand-off register and its compare with the DQ queue, as named nets
+   * - hand-off register and its compare with the DQ queue (``handoff_match``, kept by name)
      - B2 and the empty answer
      - head bypass for a DQ in T+1
-   * - AD decision (admit, was empty, queue), as named nets
+   * - AD decision: ``ad_was_empty`` kept by name, the admit as the input of ``enqueue_admit``, the queue in ``ad_queue``
      - EW registers
      - event register input
    * - event register placed beside AD
      - loaded from EW
      - loaded from AD
-   * - B6 match, as a named net
-     - open-packet count
-     - qualifies the underflow flag
-   * - ERROR bit 2, reserved and read as a tied-low net
+   * - B6 match ``departure_in_record`` and the zero count read ``count_read_zero``, kept by name
+     - open-packet count, an assertion
+     - qualify and set the underflow flag
+   * - ERROR bit 2, reserved, with the clearing write ``error_write`` kept by name
      - reads 0
-     - the flag
+     - the flag and its read term
    * - 0.5 ns of slack on the DQ head path and the AD decision path
      - reserve
      - the added gates
@@ -761,6 +761,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as of commit 1a9e79e, which set NUM_QUEUES to 144 and made the capture registers load in every cycle. The outline was then frozen from the routed layout of run r05, as the floorplan section gives. Any later RTL change needs a reason from a sign-off report, a review finding or a failing test, and a note in runs/.
+
+One change has been made since, for a reason from a sign-off report. Run r08 missed setup by 0.267 ns at the slow corner on 30 endpoints, all of them enables of the queue file's clock gates. Each path ran from a registered queue number (admission's EW queue, the dequeue request and its later stages, the register port's address) through a compare with the gate's own queue number and the or of the seven writes into the gate. A gate's clock pin sits about 1.2 ns earlier in the tree than the flops behind it, so these paths have that much less time than a path between flops. Every writer of the queue file now also keeps its queue number decoded in a register of its own, loaded together with the number, as 16 one-hot lines for the low four bits and one line for each group of 16 queues (25 lines at 144 queues, ``iowa_queue_decode``). A queue's write enable is then an and of two of these lines, with no compare. The decoded registers are the EW queue and the hand-off queue in admission, the request queue and its three later stages in the dequeue unit (stage 3 serves the link return, whose queue always equals it), and the operation address of the register file. This adds 175 flops and removes 1,008 eight-bit compares. Assertions check each decoded register against its queue number whenever the write it serves is valid.
+
+The same change keeps by name the nets that A1 connects to (the A1 table below), because synthesis had dropped every one of them. The AD stage now also decides whether its queue is empty or holds one copy (``ad_was_empty``, ``ad_was_single``) and EW registers the two results, where EW compared the registered count before. Keeping ``hidden`` by name cost 1,700 cells in synthesis, so A1 finds it through ``handoff_match``.
 
 Measured results
 ~~~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@ module iowa_admission
   import iowa_pkg::*;
 #(
   parameter int NUM_QUEUES = 144,
-  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
+  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES),
+  localparam int SELECT_WIDTH = 16 + (NUM_QUEUES + 15) / 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -49,6 +50,7 @@ module iowa_admission
   output logic                   enqueue_valid,
   output logic                   enqueue_admit,
   output logic [QUEUE_WIDTH-1:0] enqueue_queue,
+  output logic [SELECT_WIDTH-1:0] enqueue_select,
   output logic [SLOT_WIDTH-1:0]  enqueue_slot,
   output logic [DESC_WIDTH-1:0]  enqueue_descriptor,
   output logic [COUNT_WIDTH-1:0] enqueue_count,
@@ -63,6 +65,7 @@ module iowa_admission
   // hand-off register
   output logic                   handoff_valid,
   output logic [QUEUE_WIDTH-1:0] handoff_queue,
+  output logic [SELECT_WIDTH-1:0] handoff_select,
   output logic [SLOT_WIDTH-1:0]  handoff_slot,
   output logic                   handoff_was_empty,
   output logic                   handoff_was_single,
@@ -122,7 +125,11 @@ module iowa_admission
   logic                    ar_dequeue_hit;
   logic                    ar_release_hit;
   logic [LENGTH_WIDTH-1:0] enqueue_length;
-  logic [COUNT_WIDTH-1:0]  enqueue_before;
+  (* keep *) logic         ad_was_empty;
+  logic                    ad_was_single;
+  logic                    enqueue_was_empty;
+  logic                    enqueue_was_single;
+  logic [SELECT_WIDTH-1:0] ad_select;
 
   assign read_queue = ar_queue;
 
@@ -165,6 +172,8 @@ module iowa_admission
   assign ad_dequeue_hit = dequeue_pop && dequeue_queue == ad_queue;
   assign ad_release_hit = release_valid && release_queue == ad_queue;
   assign ad_count_after = ad_dequeue_hit ? ad_count - 1'b1 : ad_count;
+  assign ad_was_empty = ad_count_after == '0;
+  assign ad_was_single = ad_count_after == COUNT_WIDTH'(1);
   assign ad_release_bytes = ad_release_hit ? ad_bytes - BYTES_WIDTH'(release_length) : ad_bytes;
 
   // AR register
@@ -259,11 +268,24 @@ module iowa_admission
       enqueue_queue <= ad_queue;
       enqueue_slot <= free_slot;
       enqueue_descriptor <= ad_descriptor;
-      enqueue_before <= ad_count_after;
+      enqueue_was_empty <= ad_was_empty;
+      enqueue_was_single <= ad_was_single;
       enqueue_count <= ad_count_after + 1'b1;
       enqueue_bytes <= ad_release_bytes + BYTES_WIDTH'(ad_length);
       enqueue_tail <= ad_tail;
+      enqueue_select <= ad_select;
     end
+  end
+
+  // the queue numbers of EW and the hand-off register are also kept decoded,
+  // so that each queue's clock-gate enable starts at a register
+  iowa_queue_decode #(.NUM_QUEUES(NUM_QUEUES)) u_ad_decode (
+    .queue(ad_queue),
+    .select(ad_select)
+  );
+
+  always_ff @(posedge clk) begin
+    handoff_select <= enqueue_select;
   end
 
   // hand-off and event registers, loaded at the end of EW
@@ -278,15 +300,17 @@ module iowa_admission
       event_queue <= '0;
     end else begin
       handoff_valid <= enqueue_admit;
-      handoff_was_empty <= enqueue_admit && enqueue_before == '0;
-      handoff_was_single <= enqueue_admit && enqueue_before == COUNT_WIDTH'(1);
+      handoff_was_empty <= enqueue_admit && enqueue_was_empty;
+      handoff_was_single <= enqueue_admit && enqueue_was_single;
       handoff_queue <= enqueue_queue;
       handoff_slot <= enqueue_slot;
-      event_valid <= enqueue_admit && enqueue_before == '0;
+      event_valid <= enqueue_admit && enqueue_was_empty;
       event_queue <= enqueue_admit ? enqueue_queue : '0;
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enqueue_admit |-> enqueue_select == SELECT_WIDTH'(queue_select_of(9'(enqueue_queue))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) handoff_valid |-> handoff_select == SELECT_WIDTH'(queue_select_of(9'(handoff_queue))));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ad_hold |-> ad_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_take |-> slot_available);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_valid && copy_ready |-> copy_discard || 32'(copy_queue) < NUM_QUEUES);

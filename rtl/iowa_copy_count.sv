@@ -43,7 +43,7 @@ module iowa_copy_count
   logic [COPIES_WIDTH-1:0] close_remaining;
   logic                    close_now;
   logic                    close_write;
-  logic                    departure_in_record;
+  (* keep *) logic         departure_in_record;
   logic                    departure_read;
 
   // departure read pipeline
@@ -56,7 +56,7 @@ module iowa_copy_count
   // CD stage
   logic [COPIES_WIDTH-1:0] count_value;
   logic [COPIES_WIDTH-1:0] count_after;
-  logic                    count_read_zero;
+  (* keep *) logic         count_read_zero;
 
   // zeroing after reset
   logic [8:0]              sweep_address;

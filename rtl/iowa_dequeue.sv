@@ -2,7 +2,8 @@ module iowa_dequeue
   import iowa_pkg::*;
 #(
   parameter int NUM_QUEUES = 144,
-  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
+  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES),
+  localparam int SELECT_WIDTH = 16 + (NUM_QUEUES + 15) / 16
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -13,6 +14,7 @@ module iowa_dequeue
 
   // queue-file read and write at DQ
   output logic [QUEUE_WIDTH-1:0]  read_queue,
+  output logic [SELECT_WIDTH-1:0] read_select,
   input  logic [SLOT_WIDTH-1:0]   read_head,
   input  logic [SLOT_WIDTH-1:0]   read_next,
   input  logic                    read_is_zero,
@@ -42,7 +44,7 @@ module iowa_dequeue
   output logic [SLOT_WIDTH-1:0]   link_read_slot,
   input  logic [4*SLOT_WIDTH-1:0] link_data,
   output logic                    link_write,
-  output logic [QUEUE_WIDTH-1:0]  link_queue,
+  output logic [SELECT_WIDTH-1:0] link_select,
   output logic [SLOT_WIDTH-1:0]   link_next,
 
   // descriptor store read
@@ -64,6 +66,7 @@ module iowa_dequeue
   input  logic [BYTES_WIDTH-1:0]  byte_read_value,
   output logic                    bytes_write,
   output logic [QUEUE_WIDTH-1:0]  bytes_write_queue,
+  output logic [SELECT_WIDTH-1:0] bytes_write_select,
   output logic [BYTES_WIDTH-1:0]  bytes_write_value,
   output logic [LENGTH_WIDTH-1:0] bytes_write_length,
 
@@ -88,6 +91,11 @@ module iowa_dequeue
   // request register (DQ stage)
   logic                   request_loaded;
   logic [QUEUE_WIDTH-1:0] request_held;
+  logic [SELECT_WIDTH-1:0] request_decoded;
+  logic [SELECT_WIDTH-1:0] request_select;
+  logic [SELECT_WIDTH-1:0] stage2_select;
+  logic [SELECT_WIDTH-1:0] stage3_select;
+  logic [SELECT_WIDTH-1:0] stage4_select;
 
   // stages R+2 to R+4
   logic                   stage2_valid;
@@ -121,7 +129,7 @@ module iowa_dequeue
 
   logic                   request_bad;
   logic                   repeated;
-  logic                   handoff_match;
+  (* keep *) logic        handoff_match;
   logic                   hidden;
   logic                   enqueue_match;
   logic                   bypass_enqueue;
@@ -137,6 +145,24 @@ module iowa_dequeue
   logic                    last_now;
 
   assign read_queue = request_held;
+  assign read_select = request_select;
+
+  // the queue number also travels decoded, for the queue file's clock-gate
+  // enables; link return reads stage3 because return3_queue always equals
+  // stage3_queue
+  iowa_queue_decode #(.NUM_QUEUES(NUM_QUEUES)) u_request_decode (
+    .queue(request_queue),
+    .select(request_decoded)
+  );
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      request_select <= request_decoded;
+    end
+    stage2_select <= request_select;
+    stage3_select <= stage2_select;
+    stage4_select <= stage3_select;
+  end
   assign request_bad = 32'(request_held) >= NUM_QUEUES;
 
   // a request for the queue dequeued one cycle earlier finds its next head
@@ -222,7 +248,7 @@ module iowa_dequeue
 
   // link return (LR)
   assign link_write = return3_valid;
-  assign link_queue = return3_queue;
+  assign link_select = stage3_select;
   assign link_next = return3_forward ? return3_forward_slot : link_data[SLOT_WIDTH*return3_bank +: SLOT_WIDTH];
 
   // descriptor read and slot release at R+2
@@ -250,6 +276,7 @@ module iowa_dequeue
   assign enqueue_match4 = enqueue_admit && enqueue_queue == stage4_queue;
   assign bytes_write = stage4_popped;
   assign bytes_write_queue = stage4_queue;
+  assign bytes_write_select = stage4_select;
   assign bytes_write_value = (enqueue_match4 ? enqueue_bytes : stage4_bytes) - BYTES_WIDTH'(length);
   assign bytes_write_length = length;
 
@@ -289,6 +316,10 @@ module iowa_dequeue
 
   // the head-update loop closes in one cycle: B1 serves a dequeue two cycles
   // after the last, and never one cycle after
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_loaded |-> request_select == SELECT_WIDTH'(queue_select_of(9'(request_held))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage2_valid |-> stage2_select == SELECT_WIDTH'(queue_select_of(9'(stage2_queue))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) link_write |-> link_select == SELECT_WIDTH'(queue_select_of(9'(return3_queue))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bytes_write |-> bytes_write_select == SELECT_WIDTH'(queue_select_of(9'(stage4_queue))));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dequeue_pop && stage2_popped && stage2_queue == request_held));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dequeue_allowed && bypass_handoff |-> read_is_two);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_loaded && !request_bad && hidden |-> read_is_one);

@@ -62,6 +62,8 @@ module iowa_mqm #(
 
   import iowa_pkg::*;
 
+  localparam int SELECT_WIDTH = 16 + (NUM_QUEUES + 15) / 16;
+
   // resets
   logic core_reset_n;
   logic axi_reset_n;
@@ -149,7 +151,7 @@ module iowa_mqm #(
   // queue manager
   logic [11:0]                 free_slots;
   logic                        profile_write;
-  logic [QUEUE_WIDTH-1:0]      profile_queue;
+  logic [SELECT_WIDTH-1:0]     profile_select;
   logic [2:0]                  profile_value;
   logic                        state_read;
   logic [QUEUE_WIDTH-1:0]      state_queue;
@@ -195,7 +197,7 @@ module iowa_mqm #(
     .init_done(init_done),
     .free_slots(free_slots),
     .profile_write(profile_write),
-    .profile_queue(profile_queue),
+    .profile_select(profile_select),
     .profile_value(profile_value),
     .state_read(state_read),
     .state_queue(state_queue),
@@ -259,7 +261,7 @@ module iowa_mqm #(
     .desc_limit(desc_limit),
     .byte_limit(byte_limit),
     .profile_write(profile_write),
-    .profile_queue(profile_queue),
+    .profile_select(profile_select),
     .profile_value(profile_value),
     .state_read(state_read),
     .state_queue(state_queue),

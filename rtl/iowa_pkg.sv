@@ -44,4 +44,11 @@ package iowa_pkg;
   localparam int GROUP_BITMAP_LSB = 0;
   localparam int GROUP_EDIT_BASE_LSB = 16;
 
+  // a decoded queue number as iowa_queue_decode gives it, for assertions
+  function automatic logic [47:0] queue_select_of(input logic [8:0] queue);
+    queue_select_of = '0;
+    queue_select_of[queue[3:0]] = 1'b1;
+    queue_select_of[16 + queue[8:4]] = 1'b1;
+  endfunction
+
 endpackage

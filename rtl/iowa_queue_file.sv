@@ -2,7 +2,8 @@ module iowa_queue_file
   import iowa_pkg::*;
 #(
   parameter int NUM_QUEUES = 144,
-  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
+  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES),
+  localparam int SELECT_WIDTH = 16 + (NUM_QUEUES + 15) / 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -17,6 +18,7 @@ module iowa_queue_file
 
   // dequeue read
   input  logic [QUEUE_WIDTH-1:0] dequeue_queue,
+  input  logic [SELECT_WIDTH-1:0] dequeue_select,
   output logic [SLOT_WIDTH-1:0]  dequeue_head,
   output logic [SLOT_WIDTH-1:0]  dequeue_next,
   output logic                   dequeue_is_zero,
@@ -40,7 +42,7 @@ module iowa_queue_file
 
   // enqueue write
   input  logic                   enqueue_write,
-  input  logic [QUEUE_WIDTH-1:0] enqueue_queue,
+  input  logic [SELECT_WIDTH-1:0] enqueue_select,
   input  logic [SLOT_WIDTH-1:0]  enqueue_slot,
   input  logic [COUNT_WIDTH-1:0] enqueue_count,
   input  logic [BYTES_WIDTH-1:0] enqueue_bytes,
@@ -52,22 +54,22 @@ module iowa_queue_file
   // hand-off write
   input  logic                   handoff_head_write,
   input  logic                   handoff_next_write,
-  input  logic [QUEUE_WIDTH-1:0] handoff_queue,
+  input  logic [SELECT_WIDTH-1:0] handoff_select,
   input  logic [SLOT_WIDTH-1:0]  handoff_slot,
 
   // link return
   input  logic                   link_write,
-  input  logic [QUEUE_WIDTH-1:0] link_queue,
+  input  logic [SELECT_WIDTH-1:0] link_select,
   input  logic [SLOT_WIDTH-1:0]  link_next,
 
   // byte count write after a departure
   input  logic                   release_write,
-  input  logic [QUEUE_WIDTH-1:0] release_write_queue,
+  input  logic [SELECT_WIDTH-1:0] release_write_select,
   input  logic [BYTES_WIDTH-1:0] release_write_bytes,
 
   // profile write
   input  logic                   profile_write,
-  input  logic [QUEUE_WIDTH-1:0] profile_queue,
+  input  logic [SELECT_WIDTH-1:0] profile_select,
   input  logic [2:0]             profile_value
 );
 
@@ -102,14 +104,18 @@ module iowa_queue_file
       logic [SLOT_WIDTH-1:0]  tail;
       logic                   is_zero;
 
+      localparam int LOW = queue % 16;
+      localparam int HIGH = 16 + queue / 16;
+
+      // each writer names its queue by two one-hot lines
       assign is_zero = count == '0;
-      assign enqueue_hit = enqueue_write && enqueue_queue == QUEUE_WIDTH'(queue);
-      assign dequeue_hit = dequeue_allowed && dequeue_queue == QUEUE_WIDTH'(queue) && !is_zero;
-      assign head_hit = handoff_head_write && handoff_queue == QUEUE_WIDTH'(queue);
-      assign next_hit = handoff_next_write && handoff_queue == QUEUE_WIDTH'(queue);
-      assign link_hit = link_write && link_queue == QUEUE_WIDTH'(queue);
-      assign release_hit = release_write && release_write_queue == QUEUE_WIDTH'(queue);
-      assign profile_hit = profile_write && profile_queue == QUEUE_WIDTH'(queue);
+      assign enqueue_hit = enqueue_write && enqueue_select[LOW] && enqueue_select[HIGH];
+      assign dequeue_hit = dequeue_allowed && dequeue_select[LOW] && dequeue_select[HIGH] && !is_zero;
+      assign head_hit = handoff_head_write && handoff_select[LOW] && handoff_select[HIGH];
+      assign next_hit = handoff_next_write && handoff_select[LOW] && handoff_select[HIGH];
+      assign link_hit = link_write && link_select[LOW] && link_select[HIGH];
+      assign release_hit = release_write && release_write_select[LOW] && release_write_select[HIGH];
+      assign profile_hit = profile_write && profile_select[LOW] && profile_select[HIGH];
       assign queue_enable = enqueue_hit || dequeue_hit || head_hit || next_hit || link_hit || release_hit || profile_hit;
 
       iowa_clock_gate u_clock_gate (

@@ -2,7 +2,8 @@ module iowa_queue_manager
   import iowa_pkg::*;
 #(
   parameter int NUM_QUEUES = 144,
-  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
+  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES),
+  localparam int SELECT_WIDTH = 16 + (NUM_QUEUES + 15) / 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -40,7 +41,7 @@ module iowa_queue_manager
 
   // register port
   input  logic                   profile_write,
-  input  logic [QUEUE_WIDTH-1:0] profile_queue,
+  input  logic [SELECT_WIDTH-1:0] profile_select,
   input  logic [2:0]             profile_value,
   input  logic                   state_read,
   input  logic [QUEUE_WIDTH-1:0] state_queue,
@@ -65,6 +66,7 @@ module iowa_queue_manager
   logic [2:0]              admission_profile;
   logic [SLOT_WIDTH-1:0]   admission_tail;
   logic [QUEUE_WIDTH-1:0]  dequeue_queue;
+  logic [SELECT_WIDTH-1:0] dequeue_select;
   logic [SLOT_WIDTH-1:0]   dequeue_head;
   logic [SLOT_WIDTH-1:0]   dequeue_next;
   logic                    dequeue_is_zero;
@@ -80,10 +82,11 @@ module iowa_queue_manager
   logic [BYTES_WIDTH-1:0]  byte_read_value;
   logic                    bytes_write;
   logic [QUEUE_WIDTH-1:0]  bytes_write_queue;
+  logic [SELECT_WIDTH-1:0] bytes_write_select;
   logic [BYTES_WIDTH-1:0]  bytes_write_value;
   logic [LENGTH_WIDTH-1:0] bytes_write_length;
   logic                    link_write;
-  logic [QUEUE_WIDTH-1:0]  link_queue;
+  logic [SELECT_WIDTH-1:0] link_select;
   logic [SLOT_WIDTH-1:0]   link_next;
   logic [QUEUE_WIDTH-1:0]  state_queue_held;
   logic                    state_pending;
@@ -95,6 +98,7 @@ module iowa_queue_manager
   logic                    enqueue_valid;
   logic                    enqueue_admit;
   logic [QUEUE_WIDTH-1:0]  enqueue_queue;
+  logic [SELECT_WIDTH-1:0] enqueue_select;
   logic [SLOT_WIDTH-1:0]   enqueue_slot;
   logic [DESC_WIDTH-1:0]   enqueue_descriptor;
   logic [COUNT_WIDTH-1:0]  enqueue_count;
@@ -107,6 +111,7 @@ module iowa_queue_manager
   logic                    close_move;
   logic                    handoff_valid;
   logic [QUEUE_WIDTH-1:0]  handoff_queue;
+  logic [SELECT_WIDTH-1:0] handoff_select;
   logic [SLOT_WIDTH-1:0]   handoff_slot;
   logic                    handoff_was_empty;
   logic                    handoff_was_single;
@@ -160,6 +165,7 @@ module iowa_queue_manager
     .admission_profile(admission_profile),
     .admission_tail(admission_tail),
     .dequeue_queue(dequeue_queue),
+    .dequeue_select(dequeue_select),
     .dequeue_head(dequeue_head),
     .dequeue_next(dequeue_next),
     .dequeue_is_zero(dequeue_is_zero),
@@ -175,7 +181,7 @@ module iowa_queue_manager
     .state_count(state_count_read),
     .state_bytes(state_bytes_read),
     .enqueue_write(enqueue_admit),
-    .enqueue_queue(enqueue_queue),
+    .enqueue_select(enqueue_select),
     .enqueue_slot(enqueue_slot),
     .enqueue_count(enqueue_count),
     .enqueue_bytes(enqueue_bytes),
@@ -183,16 +189,16 @@ module iowa_queue_manager
     .dequeue_new_head(dequeue_new_head),
     .handoff_head_write(handoff_valid && handoff_was_empty),
     .handoff_next_write(handoff_valid && handoff_was_single),
-    .handoff_queue(handoff_queue),
+    .handoff_select(handoff_select),
     .handoff_slot(handoff_slot),
     .link_write(link_write),
-    .link_queue(link_queue),
+    .link_select(link_select),
     .link_next(link_next),
     .release_write(bytes_write),
-    .release_write_queue(bytes_write_queue),
+    .release_write_select(bytes_write_select),
     .release_write_bytes(bytes_write_value),
     .profile_write(profile_write),
-    .profile_queue(profile_queue),
+    .profile_select(profile_select),
     .profile_value(profile_value)
   );
 
@@ -228,6 +234,7 @@ module iowa_queue_manager
     .enqueue_valid(enqueue_valid),
     .enqueue_admit(enqueue_admit),
     .enqueue_queue(enqueue_queue),
+    .enqueue_select(enqueue_select),
     .enqueue_slot(enqueue_slot),
     .enqueue_descriptor(enqueue_descriptor),
     .enqueue_count(enqueue_count),
@@ -240,6 +247,7 @@ module iowa_queue_manager
     .close_move(close_move),
     .handoff_valid(handoff_valid),
     .handoff_queue(handoff_queue),
+    .handoff_select(handoff_select),
     .handoff_slot(handoff_slot),
     .handoff_was_empty(handoff_was_empty),
     .handoff_was_single(handoff_was_single),
@@ -274,6 +282,7 @@ module iowa_queue_manager
     .request_valid(deq_req_valid && deq_req_ready),
     .request_queue(deq_req_queue),
     .read_queue(dequeue_queue),
+    .read_select(dequeue_select),
     .read_head(dequeue_head),
     .read_next(dequeue_next),
     .read_is_zero(dequeue_is_zero),
@@ -297,7 +306,7 @@ module iowa_queue_manager
     .link_read_slot(link_read_slot),
     .link_data(link_data),
     .link_write(link_write),
-    .link_queue(link_queue),
+    .link_select(link_select),
     .link_next(link_next),
     .descriptor_read_valid(descriptor_read_valid),
     .descriptor_read_slot(descriptor_read_slot),
@@ -311,6 +320,7 @@ module iowa_queue_manager
     .byte_read_value(byte_read_value),
     .bytes_write(bytes_write),
     .bytes_write_queue(bytes_write_queue),
+    .bytes_write_select(bytes_write_select),
     .bytes_write_value(bytes_write_value),
     .bytes_write_length(bytes_write_length),
     .departure_valid(departure_valid),

@@ -2,7 +2,8 @@ module iowa_register_file
   import iowa_pkg::*;
 #(
   parameter int NUM_QUEUES = 144,
-  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES)
+  localparam int QUEUE_WIDTH = $clog2(NUM_QUEUES),
+  localparam int SELECT_WIDTH = 16 + (NUM_QUEUES + 15) / 16
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
@@ -42,7 +43,7 @@ module iowa_register_file
   output logic [8*COUNT_WIDTH-1:0] desc_limit,
   output logic [8*BYTES_WIDTH-1:0] byte_limit,
   output logic                    profile_write,
-  output logic [QUEUE_WIDTH-1:0]  profile_queue,
+  output logic [SELECT_WIDTH-1:0] profile_select,
   output logic [2:0]              profile_value,
   output logic                    state_read,
   output logic [QUEUE_WIDTH-1:0]  state_queue,
@@ -81,6 +82,8 @@ module iowa_register_file
   state_t      state;
   logic        operation_write;
   logic [13:0] operation_address;
+  logic [SELECT_WIDTH-1:0] write_select;
+  logic [SELECT_WIDTH-1:0] operation_select;
   logic [31:0] operation_data;
 
   logic        take_write;
@@ -160,6 +163,18 @@ module iowa_register_file
     end
   end
 
+  // a profile write reaches its queue through the decoded queue number
+  iowa_queue_decode #(.NUM_QUEUES(NUM_QUEUES)) u_write_decode (
+    .queue(write_address[QUEUE_WIDTH-1:0]),
+    .select(write_select)
+  );
+
+  always_ff @(posedge clk) begin
+    if (take_write) begin
+      operation_select <= write_select;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       operation_data <= '0;
@@ -207,7 +222,7 @@ module iowa_register_file
   // register writes
   logic plain_write;
   logic control_write;
-  logic error_write;
+  (* keep *) logic error_write;
   logic desc_limit_write;
   logic byte_limit_write;
 
@@ -284,7 +299,7 @@ module iowa_register_file
 
   // queue windows and the group table
   assign profile_write = execute_write & (region == 4'd1) & queue_in_range;
-  assign profile_queue = index[QUEUE_WIDTH-1:0];
+  assign profile_select = operation_select;
   assign profile_value = operation_data[2:0];
   assign state_read = execute_read & queue_region & queue_in_range;
   assign state_queue = index[QUEUE_WIDTH-1:0];
@@ -345,5 +360,7 @@ module iowa_register_file
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) profile_write |-> profile_select == SELECT_WIDTH'(queue_select_of(9'(index[QUEUE_WIDTH-1:0]))));
 
 endmodule
