@@ -346,6 +346,25 @@ foreach {port count} $scan_chains {
   }
 }
 
+# port buffers
+# every port that switches gets a buffer beside its pin, and no repair may
+# remove or resize it, because the port budgets count with it in place
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "ports: $port_buffers buffers beside the pins"
+
 # buffer trees, scan_en's among them, timing repair on ideal clocks, and legal places
 # spare flops keep their size through repair, and are freed again for the tree builder
 foreach inst $spare_flops {

@@ -9,7 +9,7 @@ set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
 # timing on the routed wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $build_dir/spef
 report_corner_timing $report_dir/5_eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_eco_before.electrical.rpt
 
@@ -99,10 +99,10 @@ repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 
 filler_placement $fill_cells
 global_connect
-finish_route $report_dir/5_route_drc.rpt
+finish_route $report_dir/5_eco_drc.rpt
 check_antennas -report_file $report_dir/5_eco_antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $build_dir/spef
 report_corner_timing $report_dir/5_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_eco.electrical.rpt
 

@@ -45,7 +45,7 @@ exec klayout -zz -r $flow_dir/gds_merge.py \
   -rd out=$final_dir/final.gds >@ stdout 2>@ stderr
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $final_dir/spef
 report_corner_timing $report_dir/6_final
 report_clock_skew > $report_dir/6_final.skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final.electrical.rpt

@@ -47,6 +47,7 @@ set setup_margin 0.0
 set place_setup_margin 0.2
 set hold_margin 0.1
 set report_paths 10
+set report_ends 1000
 
 # floorplan: outline
 set core_utilization 0.62
@@ -126,6 +127,7 @@ set spare_cluster {
   sg13g2_a21oi_1   1
 }
 set spare_reach 200.0
+set port_buffer_cell sg13g2_buf_4
 set tie_pins_per_cell 2
 set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
@@ -152,10 +154,11 @@ set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
-# sign-off's extraction read the worst path 0.28 ns slower than the flow's
-# own on the routed layout of run r07, so the routed repair keeps that in hand
-set eco_setup_margin 0.35
-set eco_hold_margin 0.05
+# with extract_corners the flow read sign-off's worst 100 endpoints of the
+# layout of run r08 at most 0.026 ns kinder in setup and 0.019 ns in hold
+# (runs/r09), so each margin is that residual rounded up to 10 ps
+set eco_setup_margin 0.03
+set eco_hold_margin 0.02
 set eco_slew_margin 20
 set eco_diode_pins {A_ADDR* B_ADDR*}
 
@@ -194,6 +197,40 @@ proc set_timing_context {{tree_built 0}} {
   set_dont_use $::dont_use_cells
 }
 
+# extraction as sign-off reads it: the kit's rules and via resistance at
+# nominal, with the capacitance scaled for each corner
+set extraction_rules $platform_dir/rcx_patterns.rules
+set corner_cap_scale {slow 1.12 typical 1.0 fast 0.88}
+
+proc extract_corners {spef_dir} {
+  file mkdir $spef_dir
+  foreach {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef_dir/nominal.spef
+  foreach corner $::corners {
+    set scale [dict get $::corner_cap_scale $corner]
+    set in [open $spef_dir/nominal.spef r]
+    set out [open $spef_dir/$corner.spef w]
+    set done 0
+    while {[gets $in line] >= 0} {
+      if {!$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set done 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$done} {
+      error "extract_corners: no C_UNIT line in $spef_dir/nominal.spef"
+    }
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+}
+
 proc report_corner_timing {prefix} {
   set summary {}
   foreach corner $::corners {
@@ -205,8 +242,10 @@ proc report_corner_timing {prefix} {
     report_checks -corner $corner -path_delay max -group_path_count $::report_paths \
       -fields {fanout capacitance slew} -format full_clock_expanded > $prefix.$corner.setup.rpt
     report_checks -corner $corner -path_delay min -group_path_count $::report_paths > $prefix.$corner.hold.rpt
-    report_checks -corner $corner -path_delay max -group_path_count [expr {4 * $::report_paths}] -format end \
-      -unique_paths_to_endpoint > $prefix.$corner.ends.rpt
+    report_checks -corner $corner -path_delay max -group_path_count $::report_ends -format end \
+      -unique_paths_to_endpoint -digits 4 > $prefix.$corner.ends.rpt
+    report_checks -corner $corner -path_delay min -group_path_count $::report_ends -format end \
+      -unique_paths_to_endpoint -digits 4 > $prefix.$corner.hold_ends.rpt
   }
   set file [open $prefix.summary.rpt w]
   foreach line $summary {
@@ -313,15 +352,29 @@ proc set_route_settings {} {
 }
 
 # detailed route, then diodes and the route again for what it left
+# the router goes on from its own wires when called again, so a call that
+# leaves violations is followed by up to three more
+proc route_until_clean {report_file} {
+  for {set call 0} {$call < 4} {incr call} {
+    detailed_route -output_drc $report_file -bottom_routing_layer $::min_routing_layer \
+      -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
+    set file [open $report_file r]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+    if {$violations == 0} {
+      return
+    }
+    puts "route: $violations violations after call [expr {$call + 1}]"
+  }
+}
+
 proc finish_route {report_file} {
-  detailed_route -output_drc $report_file -bottom_routing_layer $::min_routing_layer \
-    -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
+  route_until_clean $report_file
   for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin $::antenna_margin
     filler_placement $::fill_cells
     global_connect
-    detailed_route -output_drc $report_file -bottom_routing_layer $::min_routing_layer \
-      -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
+    route_until_clean $report_file
   }
 }

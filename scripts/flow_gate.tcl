@@ -30,13 +30,13 @@ if {$clocked} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# the kit's via resistance per cut, as the flow and sign-off extract with
+# extraction as the flow and sign-off do it
 source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
 foreach {layer ohms} $cut_resistance {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_corners $build_dir/spef_gate_$stage
 } else {
   estimate_parasitics -placement
 }
@@ -70,7 +70,7 @@ if {$routed} {
     }
   }
   # the route stage writes the router's own violation report here
-  set drc_file $report_dir/5_route_drc.rpt
+  set drc_file $report_dir/[expr {$stage eq "5_eco" ? "5_eco" : "5_route"}]_drc.rpt
   if {![file exists $drc_file]} {
     puts "gate: $drc_file is missing, so router violations can't be counted"
     exit 1

@@ -78,7 +78,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_corners $build_dir/spef_clock_tree
   set wires "extracted from the routed wires"
 } else {
   estimate_parasitics -placement
