@@ -102,23 +102,6 @@ FINAL_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final/final.def $(BUILD_DI
 final: eco
 	$(call stage,6_final,$(FINAL_OUTPUTS),$(call layout_inputs,6_final,$(BUILD_DIR)/5_eco.odb),$(call layout_recipe,flow/6_final.tcl))
 
-# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-VIEW_DIR = $(BUILD_DIR)/views
-export VIEW_DIR
-VIEW_CORNERS = slow typical fast
-VIEW_OUTPUTS = $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v \
-  $(VIEW_DIR)/$(DESIGN_TOP).spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
-VIEW_RECIPE = \
-  rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) && \
-  cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD_DIR)/final/final.gds $(VIEW_DIR)/ && \
-  mv $(VIEW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds && \
-  grep -v "^set_driving_cell" $(SDC_FUNC) > $(VIEW_DIR)/model.sdc && \
-  $(foreach corner,$(VIEW_CORNERS),export VIEW_CORNER=$(corner) && $(call script_recipe,scripts/views.tcl,views_$(corner)) &&) true
-
-views: final
-	$(call stage,7_views,$(VIEW_OUTPUTS),$(FINAL_OUTPUTS) scripts/views.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk,$(VIEW_RECIPE))
-
 # a stage's database as DEF and netlist
 export-%: EXPORT_STAGE = $*
 export-%:
