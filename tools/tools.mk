@@ -66,8 +66,11 @@ export_recipe = \
 
 # equivalence
 # the checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one level down
+# runs in the real folder with its inputs one level down; revision A1 sets its
+# own RTL, hints, netlist and folder
 EQUIV_DIR = $(shell realpath -m $(BUILD_DIR))/equiv
+EQUIV_RTL_FILES = $(RTL_FILES)
+EQUIV_HINTS = $(SYNTH_DIR)/stages
 EQUIV_WALL_SECONDS ?= 1800
 comma = ,
 EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SLOW_LIBERTY))))
@@ -76,11 +79,11 @@ EQUIV_RECIPE = \
   $(if $(EQUIV_REMOVED_PORTS), \
     python3 tools/remove_ports.py $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(EQUIV_REMOVED_PORTS), \
     cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v) && \
-  cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
+  cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages && \
   gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) \
     $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
     --findings $(EQUIV_DIR)/in/reference.findings \
-    -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+    -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL_FILES) \
     > $(EQUIV_DIR)/reference.log 2>&1 \
     || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }; \
   sed -e 's|@TOP@|$(DESIGN_TOP)|g' \
