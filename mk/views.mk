@@ -15,7 +15,7 @@ VIEW_INPUTS = $(REVISION_LAYOUT) scripts/views.tcl flow/settings.tcl $(SDC_FUNC)
 
 # the revision's build folder belongs to its flow, so the views keep their
 # logs and stage record in a folder of their own
-views: LOG_DIR = $(VIEW_DIR)/logs
+views check-views: LOG_DIR = $(VIEW_DIR)/logs
 views: STAMP_DIR = $(VIEW_DIR)/stamps
 
 # sign-off extracts in OpenROAD from the DEF, and so do the views, since the
@@ -42,7 +42,13 @@ views:
 	done
 	$(call stage,7_views,$(VIEW_OUTPUTS),$(VIEW_INPUTS),$(VIEW_RECIPE))
 
-.PHONY: views
+check-views:
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/check_views.py --design $(DESIGN_TOP) --views $(VIEW_DIR) \
+	  --def $(REVISION_DIR)/final/final.def --plan doc/plan.rst --sdc $(SDC_FUNC) \
+	  2>&1 | tee $(LOG_DIR)/check_views.log; exit $${PIPESTATUS[0]}
+
+.PHONY: views check-views
 
 # these rules are read ahead of the Makefile's own, whose first target stays
 # the default
