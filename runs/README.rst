@@ -37,3 +37,12 @@ a spare flop's scan enable left open                   ``check spare_flop_chain:
 The spare check also failed on real layouts: in run r05's build (24 cells of the east channel up to 258.6 um from a spare, and a spare flop resized by repair) and in run r07 (three clock leaf buffers east of the copy-count columns, 237.9 um away). The flow then changed, and run r08 passes.
 
 The floorplan check failed on a copy of run r08's final DEF in which one descriptor macro was turned from R90 to R0 (``check macro_orientation: FAIL``, with the overlaps and halo cells that follow). The four-state check failed on a copy of the RTL in which ``enq_ready`` had no reset and held its own value (``XCHECK ERROR cycle 24: core control output unknown: enq_ready x``). An earlier spoiled copy, in which the register loaded its own value ANDed with an enable that is low after reset, passed, since the output is then known to be 0.
+
+The GDS XOR of revision A1 (``scripts/xor_gds.py``) passed on the routed A0 GDS against itself and failed on a copy of it in which one GatPoly polygon of one ``sg13g2_inv_1`` was moved up by 0.1 um (that instance was pointed at a copy of its cell, so every other inverter stayed as it was). Both inputs hold the same number of GatPoly polygons, and the XOR finds the change:
+
+.. code-block:: text
+
+   GatPoly            5/0           5260876      5260876          4  must match
+   xor: FAIL, 1 layers outside Metal1 to TopMetal2 differ: GatPoly 5/0
+
+The run exited with 1, as it did on a missing GDS. Every other layer read 0 in that run, and a run on the whole die takes about 3.5 minutes with 4 threads.
