@@ -5,11 +5,6 @@ set step $::env(VIEW_STEP)
 set view_dir $::env(VIEW_DIR)
 set revision_dir $::env(REVISION_DIR)
 
-# Sign-off extracts once with the kit's nominal rules and scales every
-# capacitance by 1.12 at the slow corner and 0.88 at the fast one, the spread
-# of the kit's other rule sets ('signoff help timing', corners; the C_UNIT of
-# sign-off's parasitics/CORNER.spef). The views carry the factor the same way.
-array set capacitance_scale {slow 1.12 typical 1 fast 0.88}
 array set corner_libraries [list \
   slow $::env(SLOW_LIBERTY) typical $::env(TYPICAL_LIBERTY) fast $::env(FAST_LIBERTY)]
 
@@ -75,21 +70,26 @@ if {$step eq "parasitics"} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $extraction_rules
   write_spef $view_dir/${design}_typical.spef
   exit
 }
 
-# the corner's parasitics: the nominal extraction with its capacitance scaled
+# Sign-off extracts once with the kit's nominal rules and scales every
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, the spread
+# of the kit's other rule sets ('signoff help timing', corners; the C_UNIT of
+# sign-off's parasitics/CORNER.spef). The factors are corner_cap_scale of the
+# settings, and the views carry them in C_UNIT as sign-off does.
 set corner $step
+set scale [dict get $corner_cap_scale $corner]
 set spef $view_dir/${design}_$corner.spef
-if {$capacitance_scale($corner) != 1} {
+if {$scale != 1} {
   set source [open $view_dir/${design}_typical.spef r]
   set target [open $spef w]
   set scaled 0
   while {[gets $source line] >= 0} {
     if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-      puts $target "*C_UNIT $capacitance_scale($corner) PF"
+      puts $target "*C_UNIT $scale PF"
       set scaled 1
       break
     }
