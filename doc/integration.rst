@@ -1,0 +1,321 @@
+IOWA-MQM integration
+====================
+
+IOWA-MQM is placed in the chip as one hard block, ``iowa_mqm``, in IHP SG13G2. Its die is 3,439.20 × 1,731.24 um (5.954 mm2) with 18 SRAM macros inside, its data pins are on the south edge and its register port, clocks, resets and scan pins on the west edge. The chip connects its supplies on TopMetal2 and routes nothing across it. Revision A0 is the base layout and revision A1 a metal-only respin with the same outline and pins.
+
+Figures come from sign-off run r08 and from the views made of that run's layout, which runs/README.rst records under Hand-off views (the r08 views). Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``clk``
+     - 7.8125 ns (128 MHz)
+     - the chip's clock controller
+     - every unit but the AXI4-Lite slave, scan chains 0 to 14
+   * - ``axi_clk``
+     - 15.625 ns (64 MHz)
+     - ``clk`` divided by two outside the block
+     - the AXI4-Lite slave, scan chain 15
+
+Every rising edge of ``axi_clk`` must reach its pin together with a rising edge of ``clk``. The block times the two clocks as one synchronous pair with no synchronizer between them, and a path that leaves on a ``clk`` edge without an ``axi_clk`` edge has one ``clk`` period for the crossing. The constraints create both clocks on their pins with the first rising edge at zero, so they allow for no skew between the two pins. Hold is checked on the shared edges.
+
+Both trees inside the block are balanced against each other. The chip's tree must allow for the block's insertion delay, the mean arrival at the block's registers below, to balance the block against the registers that face it. The port budgets count from that arrival.
+
+.. list-table:: Mean register clock arrival after the clock pin (r08 views)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - ``clk``
+     - ``axi_clk``
+   * - slow, 1.08 V, 125 C
+     - 2.223 ns
+     - 2.211 ns
+   * - typical, 1.20 V, 25 C
+     - 1.443 ns
+     - 1.403 ns
+   * - fast, 1.32 V, −40 C
+     - 0.989 ns
+     - 0.960 ns
+
+The clock pins load the chip's tree with 0.031 pF (``clk``) and 0.034 pF (``axi_clk``) in the slow model of the r08 views (estimate). In scan shift both clocks run at 25 MHz (40 ns) from the tester.
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each enters a two-stage synchronizer on its own clock for assertion and release alike, so a reset takes effect two or three edges of its clock after the pin falls and ends two or three edges after it rises. The clocks must run during reset. The resets may be asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Pin
+     - Domain
+     - Shortest assertion
+     - Action of this reset alone
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - Clears every queue, the allocator, the pipelines, the free FIFO, the counters, the error flags, the profiles, the queue profile numbers and CONTROL, then clears the copy-count memory in the 512 cycles after the reset ends and sets STATUS.INIT_DONE. Responses owed to requests taken before the reset are not sent. Every handle that the block held is released and none is returned, so the buffer manager must be reset with the block or reclaim every handle that it had sent. The group table keeps its contents.
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 4 ``axi_clk`` cycles
+     - Clears the AXI4-Lite slave and drops the responses that it still owes. An access that has reached the register file is performed whole or not at all. The core goes on moving traffic.
+
+``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds its ready outputs low while either reset is asserted. A transfer may be offered in the first cycle after its ready rises. With ``test_mode`` at 1 each reset comes straight from its pin, and the tester drives it in step with the shift clock.
+
+Port budgets
+------------
+
+Every port is registered at the block boundary. The budget inside the block is the clock period less the delay allowed outside and the setup uncertainty of 0.23 ns, counted from the mean register clock arrival. The delays outside are the ``-max`` values of ``constraints/func.sdc``. Every ``-min`` is 0, so data may change at the aligned clock edge. The block is timed with each input driven by ``sg13g2_buf_4`` and each port loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 14 14 26
+
+   * - Pins
+     - Edge
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+     - Least margin in the slow model (ns, estimate)
+   * - ``enq_valid``, ``enq_data`` in
+     - south
+     - ``clk``
+     - 3.1
+     - 4.48
+     - 1.49 (``enq_valid``)
+   * - ``enq_ready`` out
+     - south
+     - ``clk``
+     - 3.1
+     - 4.48
+     - 3.83
+   * - ``free_valid``, ``free_handle`` out
+     - south
+     - ``clk``
+     - 3.1
+     - 4.48
+     - 3.19 (``free_handle[3]``)
+   * - ``free_ready`` in
+     - south
+     - ``clk``
+     - 3.1
+     - 4.48
+     - 1.44
+   * - ``event_valid``, ``event_queue`` out
+     - south
+     - ``clk``
+     - 3.1
+     - 4.48
+     - 3.60 (``event_queue[5]``)
+   * - ``deq_req_valid``, ``deq_req_queue`` in
+     - south
+     - ``clk``
+     - 3.5
+     - 4.08
+     - 1.26 (``deq_req_valid``)
+   * - ``deq_req_ready`` out
+     - south
+     - ``clk``
+     - 3.5
+     - 4.08
+     - 1.97
+   * - ``deq_rsp_`` out
+     - south
+     - ``clk``
+     - 3.9
+     - 3.68
+     - 1.79 (``deq_rsp_data[16]``)
+   * - ``s_axi_`` in
+     - west
+     - ``axi_clk``
+     - 7.8
+     - 7.6
+     - 4.65 (``s_axi_wstrb[0]``)
+   * - ``s_axi_`` out
+     - west
+     - ``axi_clk``
+     - 7.8
+     - 7.6
+     - 6.38 (``s_axi_rdata[11]``)
+   * - ``scan_in`` in, functional mode
+     - west
+     - ``clk``, 15 on ``axi_clk``
+     - 3.9
+     - 3.68
+     - 2.49 (``scan_in[3]``)
+   * - ``scan_out`` out, functional mode
+     - west
+     - ``clk``, 15 on ``axi_clk``
+     - 3.9
+     - 3.68
+     - 2.67 (``scan_out[13]``)
+
+The margins are the budget less the slow model's arc (setup at an input, clock to output at an output, at zero input slew and with the 10 fF load) counted from the mean register arrival, as ``make check-views`` reads them in the r08 views. ``s_axi_awaddr`` and ``s_axi_araddr`` bits 1 and 0 reach nothing, because every register is one word. The reset pins have no budget at the chip. Inside the block each reset pin's wire to its first synchronizer stage is bounded to 7.8 ns. In the shift mode every port has 20 ns outside a 40 ns period, and ``scan_en`` and ``test_mode`` are held at 1.
+
+Port buffers were taken out by the routed repair on 159 ports (run r08), so some inputs load the chip's drivers heavily. The slow model gives 70 of the 170 inputs more than 0.05 pF, up to 0.195 pF on ``enq_data[56]``, and outputs may drive from 0.15 pF to 0.6 pF by the model's limits (r08 views, estimates).
+
+Pins
+----
+
+Signal pins are on Metal2 along the south edge (0.20 × 0.72 um) and on Metal3 along the lower west edge (0.72 × 0.20 um), in the order below. Each group sits in front of the unit that it serves, so the buffer manager's and the scheduler's facing pins should follow the same order. The exact place of every pin is in the pin-order view, ``iowa_mqm.pins``. Q is 8 bits at the block's 144 queues.
+
+.. list-table:: Pin order of the A0 layout (r08 views)
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Order
+     - Pin centres along the edge
+   * - south
+     - ``enq_valid``, ``enq_ready``, ``enq_data[0]`` to ``[63]``, ``free_valid``, ``free_ready``, ``free_handle[0]`` to ``[10]``
+     - 215.04 to 1,646.40 um
+   * - south
+     - ``event_valid``, ``event_queue[0]`` to ``[7]``, ``deq_req_valid``, ``deq_req_ready``, ``deq_req_queue[0]`` to ``[7]``, ``deq_rsp_valid``, ``deq_rsp_queue[0]`` to ``[7]``, ``deq_rsp_last``, ``deq_rsp_empty``, ``deq_rsp_data[0]`` to ``[47]``
+     - 1,811.52 to 3,224.16 um
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 51.24 to 192.36 um
+   * - west
+     - ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``
+     - 231.00 to 243.60 um
+   * - west
+     - write address, write data (with ``s_axi_wstrb``), write response, read address and read data channels, each valid and ready first
+     - 282.24 to 765.24 um
+
+Pins within a group stand 18.24 or 18.72 um apart on the south edge and 4.2 or 4.62 um apart on the west edge, on the routing grid. Offsets count from the die's west edge along the south edge and from its south edge along the west edge. The north and east edges have no pins.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, on TopMetal2. Each is a set of straps 2.2 um wide that run east to west across the core from x = 10.08 um to 3,429.12 um at a pitch of 75.6 um, 22 straps of ``VDD`` and 23 of ``VSS``, interleaved. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside. The chip's grid must reach the straps on TopMetal2. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline.
+
+At the bench workload the block draws 52.4 mW at the typical corner, and the static drop from its pins on the worse rail is 0.28% of the supply, 3.36 mV (run r08). The specification allows 3% on each rail measured from the block's pins, so the block takes about a tenth of that limit. The chip's own drop from its pads to the block's pins comes on top and is budgeted by the chip.
+
+Scan
+----
+
+Sixteen chains are stitched through every flop. ``scan_en`` shifts them and opens every clock gate, and ``test_mode`` takes both resets from their pins. Both are held low in functional operation.
+
+.. list-table:: Chains of the A0 layout (r08 views, ``make scan`` on the views netlist)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - ``clk``
+     - 924
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 925
+   * - 15
+     - ``axi_clk``
+     - 110
+
+The chains hold 13,977 flops, the spare flops included. ``scan_out[15]`` is the same net as ``s_axi_rdata[11]``, because chain 15 ends on that output's register, so it toggles with read data in functional operation.
+
+Views
+-----
+
+``make views`` writes the views of A0 into ``build/iowa_mqm/views`` from the final layout, and ``make views REVISION_DIR=build/iowa_mqm_a1`` those of A1 from its own build. ``make check-views`` checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``iowa_mqm.gds``
+     - the layout, as the flow streamed it
+   * - ``iowa_mqm.lef``
+     - abstract with the outline, every pin and its antenna figures, and each used layer obstructed over the outline
+   * - ``iowa_mqm_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the functional mode, one corner each
+   * - ``iowa_mqm.v``
+     - the flow's final netlist, without supply pins
+   * - ``iowa_mqm_power.v``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell
+   * - ``iowa_mqm_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of each corner
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``iowa_mqm.pins``
+     - pin order, one line a pin with its edge, layer, offset along the edge and centre
+   * - ``iowa_mqm_slow.clocks`` and the others
+     - mean register clock arrival of each clock at that corner
+
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+     - × 1.12
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``*_typ_1p20V_25C``
+     - × 1
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+     - × 0.88
+
+The parasitics are extracted once from the final DEF with the kit's nominal rules and via resistance, as sign-off extracts them. The corner's capacitance factor stands in the header's ``C_UNIT`` (``*C_UNIT 1.12 PF`` at the slow corner), as in sign-off's own files, and a reader that takes the unit from the header needs nothing more.
+
+Each model is written in a session that has only its own corner loaded, because with several corners the fast model would take the slow corner's clock-to-output and hide hold misses at the chip. The models are timed from ``func.sdc`` without its ``set_driving_cell`` lines, so no port drive is folded into the arcs, with ``scan_en`` and ``test_mode`` held low and the clocks propagated through the built trees. The 5% derates of the constraints are in the arcs and the clock uncertainty is not. Early and late arcs stand apart, the early ones in the groups with an ``sdf_cond``. The shift mode has no model.
+
+Both SDC files source sign-off's helper (``/opt/signoff/sdc.tcl``) to place the port delays at the mean register arrival. A timer without the helper must define ``at_mean_arrival``, or time the block from its models.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Checks on the A0 views (r08 views)
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - ``make check-views``
+     - pass: 311 LEF pins on the DEF's layers, places and directions, the pin order, 113,477 instances in both netlists, the ports of each model, 271 port budgets of the plan against the constraints, the slow arcs within their budgets, every one of 107,517 connected nets in each SPEF with its corner's factor, and the GDS top cell
+   * - SPEF against sign-off's own
+     - each corner's file equals the parasitics that sign-off extracted from the same DEF, except for its date line
+   * - timing in the model sessions
+     - slow setup −0.267 ns and fast hold +0.038 ns, sign-off's functional figures of run r08
+   * - ``make scan`` on ``iowa_mqm.v``
+     - pass, 16 chains, 13,977 scan flops
+
+The GDS comes from the same flow and layout as run r08, in which DRC (the kit's main rules) and LVS passed. DRC and LVS were not run again on this copy, and the kit's extra rules and density were not run at all. No chip has timed the block from these views yet, so the models have not been compared with flat timing across a hierarchy.
+
+Revision A1
+-----------
+
+A1 keeps A0's outline, pins, supplies and cells. Its two changes are made with spare cells and routed on Metal1 and above, with no instance added or moved, so an XOR of the two GDS files shows no change below Metal1. At the ports A1 differs in two ways.
+
+1. A copy written in cycle T into an empty queue raises ``event_valid`` in cycle T, not T+1, and is visible to a request taken in T or later. An event and a response with ``deq_rsp_last`` at 1 for one queue in the same cycle then mean that the queue is not empty, and the scheduler keeps its bit set.
+2. ERROR bit 2 becomes UNDERFLOW, set when a copy leaves and its packet's copy count is already zero, and cleared by writing 1.
+
+A1 must be signed off again at A0's targets. Its views have not been made yet, and its figures will replace A0's in this document once it has been built and signed off.
+
+Known limits
+------------
+
+- When every live handle sits in one copy-count bank, that bank's write port carries one write for each departure and one for each close, and packets of m copies flow at m / (m + 1) copies a cycle (2/3 for two copies). Writes that merge raise the rate. The bench measured 0.916 copies a cycle for two-copy packets and 0.999 for mixed traffic in one bank (run r08). Handles spread over the banks flow at one copy a cycle.
+- The scheduler must not name one queue in two consecutive cycles. Such a request is answered as empty and leaves the queue unchanged.
+- A0 is not signed off. Setup at the slow corner misses by 0.267 ns on 30 endpoints inside the block, one group-table input is 0.04 ns over its slew limit, and 159 ports meet logic with no buffer between (run r08). The setup and slew misses lie inside the block, away from the port paths.
+- The GDS also holds the kit's unused standard cells as top cells of their own. A merge takes ``iowa_mqm`` as the block's top.
