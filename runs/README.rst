@@ -46,3 +46,50 @@ The GDS XOR of revision A1 (``scripts/xor_gds.py``) passed on the routed A0 GDS 
    xor: FAIL, 1 layers outside Metal1 to TopMetal2 differ: GatPoly 5/0
 
 The run exited with 1, as it did on a missing GDS. Every other layer read 0 in that run, and a run on the whole die takes about 3.5 minutes with 4 threads.
+
+Hand-off views
+--------------
+
+``make views`` was run on two A0 builds, with 4 threads. The first (the r08 views) is run r08's layout, rebuilt from commit 11706bd, whose flow, RTL and constraints are those of commit ea09569. A sign-off run of slack, electrical and clocks alone on its DEF read r08's figures again. The second is the build of commit 48bc046, which keeps a buffer at every port and decodes the queue numbers ahead of the clock gates. ``doc/integration.rst`` takes its figures from the r08 views.
+
+The first version of the views took its parasitics from the layout tool's own extraction. Against the parasitics that sign-off extracted from the same DEF it read 1.8% more capacitance in all, 4.3% more on the median net, and its model sessions disagreed with sign-off. The views now extract in OpenROAD from the DEF, as sign-off does, and each corner's SPEF then equals sign-off's except for its date line (``cmp`` with the date lines left out).
+
+=========================================  ===============  ===============  ===============
+r08 layout                                  Slow setup       Fast hold        Time of views
+=========================================  ===============  ===============  ===============
+views, layout tool's extraction             -0.308 ns        +0.043 ns        32 s
+views, extraction as sign-off's             -0.267 ns        +0.038 ns        95 s
+sign-off, run r08                           -0.267 ns        +0.038 ns
+=========================================  ===============  ===============  ===============
+
+``make check-views`` passed on both builds in 23 to 24 s, and ``make scan`` on each views netlist passed in 6 s:
+
+.. code-block:: text
+
+   r08 views:
+   check port_timing: pass, slow model from the mean register clock (axi_clk 2.211 ns, clk 2.223 ns): least input margin 1.261 ns at deq_req_valid (2.821 of 4.082 ns); least output margin 1.794 ns at deq_rsp_data[16] (1.889 of 3.683 ns); 4 inputs reach nothing (s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1])
+   check spef_slow: pass, 110921 nets, every one of the netlist's 107517 connected nets, C_UNIT 1.12 PF
+   SCAN PASS: 16 chains, 13977 scan flops, 999 shifts
+
+   views of commit 48bc046 (94 s):
+   views: slow setup 0.042 ns, hold 0.248 ns
+   views: fast setup 2.688 ns, hold 0.053 ns
+   check port_timing: pass, slow model from the mean register clock (axi_clk 2.786 ns, clk 2.368 ns): least input margin 0.820 ns at deq_req_valid (3.263 of 4.082 ns); least output margin 1.180 ns at deq_rsp_data[43] (2.502 of 3.683 ns); 4 inputs reach nothing (s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1])
+   SCAN PASS: 16 chains, 14142 scan flops, 1010 shifts
+
+In the build of commit 48bc046 the mean register arrival of ``axi_clk`` is 0.42 ns later than that of ``clk`` at the slow corner, where the r08 layout had them 12 ps apart. Its port buffers bring the largest data input to 0.018 pF in the slow model, from 0.195 pF in the r08 views. Sign-off has not read that build. DRC and LVS were not run on the views' GDS, the views of A1 were not made, because no A1 build existed, and no chip has timed the block from the models.
+
+The view check failed, as it should, on spoiled copies made by hand outside the repository and not kept, each run alone. The LEF, SPEF, model and missing-file runs read copies of the r08 views, and the plan and SDC runs read the views of commit 48bc046 with a spoiled copy of ``doc/plan.rst`` or ``constraints/func.sdc``:
+
+=====================================================  ==============================================================================
+Bad input                                              Line printed
+=====================================================  ==============================================================================
+``enq_valid`` moved 0.48 um east in the LEF            ``check lef_pins: FAIL, enq_valid at Metal2 (215.420, 0.000), the DEF has Metal2 (214.940, 0.000)``
+the slow SPEF replaced by the nominal one              ``check spef_slow: FAIL, C_UNIT (1.0, 'PF') where sign-off's slow corner takes 1.12 PF``
+the fast model cut off after 500 kB                    ``check liberty_ports: FAIL, .../iowa_mqm_fast.lib ends inside a group``
+the plan's ``enq_`` input budget set to 4.58 ns        ``check budgets: FAIL, enq_valid input: 4.482 ns in the constraints, 4.58 ns in the plan``
+a line the check does not read added to the SDC        ``check port_timing: FAIL, .../func.sdc: command not read: set_input_transition``
+the LEF missing                                        ``check files: FAIL, missing or empty: iowa_mqm.lef``
+=====================================================  ==============================================================================
+
+Each of those runs exited with 1, and ``check views: FAIL`` closed it.
