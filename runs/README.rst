@@ -77,7 +77,9 @@ sign-off, run r08                           -0.267 ns        +0.038 ns
    check port_timing: pass, slow model from the mean register clock (axi_clk 2.786 ns, clk 2.368 ns): least input margin 0.820 ns at deq_req_valid (3.263 of 4.082 ns); least output margin 1.180 ns at deq_rsp_data[43] (2.502 of 3.683 ns); 4 inputs reach nothing (s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1])
    SCAN PASS: 16 chains, 14142 scan flops, 1010 shifts
 
-In the build of commit 48bc046 the mean register arrival of ``axi_clk`` is 0.42 ns later than that of ``clk`` at the slow corner, where the r08 layout had them 12 ps apart. Its port buffers bring the largest data input to 0.018 pF in the slow model, from 0.195 pF in the r08 views. Sign-off has not read that build. DRC and LVS were not run on the views' GDS, the views of A1 were not made, because no A1 build existed, and no chip has timed the block from the models.
+In the build of commit 48bc046 the mean register arrival of ``axi_clk`` is 0.42 ns later than that of ``clk`` at the slow corner, where the r08 layout had them 12 ps apart. Its port buffers bring the largest data input to 0.018 pF in the slow model, from 0.195 pF in the r08 views. Sign-off has not read that build. DRC and LVS were not run on the views' GDS, and no chip has timed the block from the models.
+
+The first A1 build, made from the build of commit 48bc046, gave views with ``make views REVISION_DIR=build/iowa_mqm_a1`` in 96 s, and ``make check-views`` passed on them in 21 s with the same pins, ports and budgets as A0. Its slow session read -1.549 ns of setup and its fast one +0.056 ns of hold, where the flow's own final report of that build reads -1.624 ns and +0.056 ns.
 
 The view check failed, as it should, on spoiled copies made by hand outside the repository and not kept, each run alone. The LEF, SPEF, model and missing-file runs read copies of the r08 views, and the plan and SDC runs read the views of commit 48bc046 with a spoiled copy of ``doc/plan.rst`` or ``constraints/func.sdc``:
 
