@@ -310,7 +310,7 @@ A1 keeps A0's outline, pins, supplies and cells. Its two changes are made with s
 1. A copy written in cycle T into an empty queue raises ``event_valid`` in cycle T, not T+1, and is visible to a request taken in T or later. An event and a response with ``deq_rsp_last`` at 1 for one queue in the same cycle then mean that the queue is not empty, and the scheduler keeps its bit set.
 2. ERROR bit 2 becomes UNDERFLOW, set when a copy leaves and its packet's copy count is already zero, and cleared by writing 1.
 
-A1 must be signed off again at A0's targets. Its views have not been made yet, and its figures will replace A0's in this document once it has been built and signed off.
+A1 must be signed off again at A0's targets. Views of a first A1 build passed the view check with A0's pins, ports and budgets (runs/README.rst, Hand-off views), and A1's figures will replace A0's in this document once it has been signed off.
 
 Known limits
 ------------
