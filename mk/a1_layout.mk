@@ -4,6 +4,7 @@ A1_DIR = build/$(DESIGN_TOP)_a1
 A1_START = $(A1_DIR)/a0
 A1_DESIGN = $(A1_DIR)/design.json
 A1_SIGNOFF = signoff/$(DESIGN_TOP)_a1.toml
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
 ECO_SCRIPTS = eco/a1_event_bypass.tcl eco/a1_underflow.tcl
 
 A1_LAYOUT = $(A1_DIR)/6_final.odb $(A1_DIR)/final/final.def $(A1_DIR)/final/final.v $(A1_DIR)/final/final.gds
@@ -42,7 +43,7 @@ a1-xor: a1-layout
 # the routed A1 netlist against the patched RTL, with scan held off as for A0
 a1-equiv: EQUIV_DIR = $(shell realpath -m $(A1_DIR))/equiv
 a1-equiv: EQUIV_NETLIST = $(A1_DIR)/final/final.v
-a1-equiv: EQUIV_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
+a1-equiv: EQUIV_RTL_FILES = $(A1_RTL_FILES)
 a1-equiv: EQUIV_HINTS = $(A1_START)/stages
 a1-equiv: EQUIV_CONSTANTS = scan_en: 0
 a1-equiv: EQUIV_REMOVED_PORTS = scan_out
@@ -52,14 +53,22 @@ a1-equiv: a1-layout $(A1_DESIGN)
 
 a1: a1-layout a1-xor a1-equiv
 
+# the patched RTL synthesized as A0's is, which sign-off's own equivalence
+# check takes for the reference of the A1 layout
+a1-synth: SYNTH_DIR = $(A1_DIR)/synth
+a1-synth: RTL_FILES = $(A1_RTL_FILES)
+a1-synth: STAMP_DIR = $(A1_DIR)/stamps
+a1-synth: $(A1_DESIGN)
+	$(call stage,a1_synth,$(A1_DIR)/synth/synth.v,$(A1_DESIGN) $(A1_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_RECIPE))
+
 # sign-off of A1, whole or its logic checks alone
-a1-signoff: a1-layout $(A1_DESIGN)
+a1-signoff: a1-layout a1-synth
 	signoff run $(A1_SIGNOFF) -j $(THREADS) --out $(A1_DIR)/signoff
 
-a1-signoff-logic: a1-layout $(A1_DESIGN)
+a1-signoff-logic: a1-layout a1-synth
 	signoff run $(A1_SIGNOFF) -j $(THREADS) --only logic --out $(A1_DIR)/signoff_logic
 
-.PHONY: a1 a1-layout a1-xor a1-equiv a1-signoff a1-signoff-logic
+.PHONY: a1 a1-layout a1-xor a1-equiv a1-synth a1-signoff a1-signoff-logic
 
 # these rules are read ahead of the Makefile's own, whose first target stays
 # the default
