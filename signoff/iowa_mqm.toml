@@ -83,16 +83,9 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and window entry is one 32-bit word, and the interface ignores address bits 1 and 0"
 
-# the register-by-register comparison cannot pair or decide these registers
-# (the synthesized netlist holds allocator bank registers that its reading of
-# the RTL merges away, and the wide admission and replicator registers exceed
-# its budget); the equivalence check proves the whole routed netlist equal to
-# the RTL with registers unpaired, and the gate-level runs pass on both netlists
-
-[[retimed]]
-registers = ["u_queue_manager.u_allocator.*", "u_queue_manager.u_admission.*", "u_replicator.*", "u_queue_manager.u_dequeue.*"]
-reason = "registers that the comparison by name cannot pair or decide; the equivalence check proves the routed netlist equal to the RTL with registers unpaired"
-
-[[retimed]]
-registers = ["u_queue_manager.state_bytes*", "u_queue_manager.credit"]
-reason = "undecided within the comparison's budget; covered by the same equivalence proof"
+# equal registers in the RTL
+# synthesis keeps three pairs of registers that are loaded alike, which the rtl
+# check's reading of the RTL merges (enqueue_admit and copy_admitted,
+# handoff_was_empty and event_valid in u_queue_manager.u_admission,
+# deq_rsp_empty and response_empty in u_queue_manager.u_dequeue), and the check
+# proves both registers of each pair against the merged one
