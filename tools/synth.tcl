@@ -21,7 +21,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+# unpacked arrays are named by bit over the whole array, as the rtl check's
+# reading names them (list_busy[1] for element 0 of two), because named by
+# element the allocator's free-list registers pair with the wrong element
+read_rtl -arrays bits -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 synthesize -stages $out/stages
