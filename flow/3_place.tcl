@@ -349,19 +349,37 @@ foreach {port count} $scan_chains {
 # port buffers
 # every port that switches gets a buffer beside its pin, and no repair may
 # remove or resize it, because the port budgets count with it in place
+# (buffer_ports passes over an input whose loads include a synchronizer, so
+# such a port gets its buffer by insert_buffer)
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
     continue
   }
+  set clocked 0
+  set buffer NULL
   foreach iterm [$net getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]]} {
+      set clocked 1
+    }
     if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
-      [$iterm getInst] setDoNotTouch 1
-      incr port_buffers
+      set buffer [$iterm getInst]
     }
   }
+  if {$clocked} {
+    continue
+  }
+  if {$buffer eq "NULL" || [llength [$net getITerms]] > 1} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+    }
+  }
+  $buffer setDoNotTouch 1
+  incr port_buffers
 }
 puts "ports: $port_buffers buffers beside the pins"
 
@@ -371,7 +389,7 @@ foreach inst $spare_flops {
   $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $place_setup_margin
 foreach inst $spare_flops {
   $inst setDoNotTouch 0

@@ -14,6 +14,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -max_sink_slew $tree_sink_slew -max_skew $tree_max_skew
 report_clock_skew > $report_dir/4_cts.skew.rpt
 
+# a leaf buffer whose registers all lie in one channel joins that channel's
+# group, or legalization leaves it outside the channel, hundreds of um away
+join_channel_groups
+
 # spare flops keep their size from here on
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -32,14 +36,17 @@ set target [expr {[mean_clock_arrival clk slow] - $tree_balance_margin}]
 set port_net [[$block findBTerm axi_clk] getNet]
 set root [lindex [$port_net getITerms] 0]
 lassign [[$root getInst] getLocation] x y
+# delay cells while the gap is wider than one, then buffers to trim
 set delays 0
 while {[mean_clock_arrival axi_clk slow] < $target && $delays < 64} {
+  set gap [expr {$target - [mean_clock_arrival axi_clk slow]}]
+  set master [expr {$gap > $tree_delay_step ? $tree_delay_cell : $tree_trim_cell}]
   set net [odb::dbNet_create $block axi_clk_delayed_$delays]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $net
   }
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $tree_delay_cell] axi_clk_delay_$delays]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] axi_clk_delay_$delays]
   [$cell findITerm A] connect $port_net
   [$cell findITerm X] connect $net
   $cell setLocation $x $y
@@ -51,10 +58,40 @@ puts [format "tree: %d delay cells put axi_clk at %.3f ns against %.3f ns for cl
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
 
 # in shift mode the tester drives the resets in step with the delayed trees,
-# so each reset pin gets a delay cell for hold at its synchronizer
+# so each reset pin gets delay cells for hold at its synchronizer, behind its
+# port buffer, and no repair may take them out
 foreach pin {rst_n axi_rst_n} {
+  set port_net [[$block findBTerm $pin] getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} {
+    error "tree: $pin has [llength $loads] loads, where its port buffer should be the only one"
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set net_name [[[$port_buffer findITerm X] getNet] getName]
+  $port_buffer setDoNotTouch 0
   for {set k 0} {$k < $reset_delay_cells} {incr k} {
-    insert_buffer -buffer_cell $reset_delay_cell -net $pin -buffer_name ${pin}_delay_$k -net_name ${pin}_delayed_$k
+    insert_buffer -buffer_cell $reset_delay_cell -net $net_name -buffer_name ${pin}_delay_$k -net_name ${pin}_delayed_$k
+  }
+  $port_buffer setDoNotTouch 1
+  set cell $port_buffer
+  set kept 0
+  while {1} {
+    set loads [[[$cell findITerm X] getNet] getITerms]
+    set next {}
+    foreach iterm $loads {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $reset_delay_cell} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq {} || [llength $loads] != 2} {
+      break
+    }
+    $next setDoNotTouch 1
+    incr kept
+    set cell $next
+  }
+  if {$kept != $reset_delay_cells} {
+    error "tree: $kept delay cells found behind the port buffer of $pin"
   }
 }
 detailed_placement

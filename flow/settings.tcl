@@ -128,6 +128,9 @@ set spare_cluster {
 }
 set spare_reach 200.0
 set port_buffer_cell sg13g2_buf_4
+# sign-off loads every wire 1.12 times at slow, and the macros' input slew
+# limit is 0.38 ns at fast, so repairs keep a fifth of each limit in hand
+set repair_slew_margin 20
 set tie_pins_per_cell 2
 set scan_chains {clk 15 axi_clk 1}
 set scan_enable_port scan_en
@@ -139,6 +142,8 @@ set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
 set tree_max_skew 0.15
 set tree_delay_cell sg13g2_dlygate4sd3_1
+set tree_delay_step 0.45
+set tree_trim_cell sg13g2_buf_2
 set tree_balance_margin 0.05
 set tree_sink_slew 0.15
 set tree_cluster_diameter 80
@@ -159,7 +164,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # (runs/r09), so each margin is that residual rounded up to 10 ps
 set eco_setup_margin 0.03
 set eco_hold_margin 0.02
-set eco_slew_margin 20
+set eco_slew_margin $repair_slew_margin
 set eco_diode_pins {A_ADDR* B_ADDR*}
 
 # libraries and timing set-up for each stage
@@ -290,7 +295,7 @@ proc join_channel_groups {} {
       set inputs {}
       set outputs {}
       foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         if {[$iterm isInputSignal]} {
@@ -352,19 +357,39 @@ proc set_route_settings {} {
 }
 
 # detailed route, then diodes and the route again for what it left
-# the router goes on from its own wires when called again, so a call that
-# leaves violations is followed by up to three more
+# the router goes on from its own wires when called again, but a knot that
+# two calls leave stays, so from then on the nets named in the report lose
+# their wires and are routed afresh
 proc route_until_clean {report_file} {
+  set block [ord::get_db_block]
   for {set call 0} {$call < 4} {incr call} {
     detailed_route -output_drc $report_file -bottom_routing_layer $::min_routing_layer \
       -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1
     set file [open $report_file r]
-    set violations [regexp -all -line {^violation type} [read $file]]
+    set text [read $file]
     close $file
+    set violations [regexp -all -line {^violation type} $text]
     if {$violations == 0} {
       return
     }
     puts "route: $violations violations after call [expr {$call + 1}]"
+    if {$call >= 1} {
+      set nets {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+      global_route -start_incremental
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      puts "route: [llength $nets] nets of the report routed afresh"
+    }
   }
 }
 

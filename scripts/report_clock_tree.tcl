@@ -173,6 +173,78 @@ foreach corner $timed_corners {
   }
 }
 
+# clk registers behind a clock gate and on free branches, at slow
+proc behind_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isSequential] || [string match *gcp* [$master getName]]} {
+      return 1
+    }
+    set iterm {}
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set iterm $input
+      }
+    }
+    if {$iterm eq {}} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set branch_table {}
+if {"slow" in $timed_corners} {
+  set gated {}
+  set free {}
+  foreach pin $sinks(clk) {
+    set time [arrival $pin slow clk]
+    if {$time eq {}} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [behind_gate $iterm]} {
+      lappend gated $time
+    } else {
+      lappend free $time
+    }
+  }
+  foreach {label times} [list "behind a gate" $gated "free branch" $free] {
+    if {$times ne {}} {
+      lassign [spread $times] low mean high
+      lappend branch_table [format "%-16s %7d %8.3f %8.3f %8.3f %8.3f" $label [llength $times] $low $mean $high \
+        [expr {$high - $low}]]
+    }
+  }
+}
+
+# clock skew between launch and capture on the worst setup paths at slow
+set path_table {}
+if {"slow" in $timed_corners} {
+  set skews {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack \
+      -path_group clk -corner slow] {
+    lappend skews [expr {[$path_end clk_skew] * 1e9}]
+  }
+  if {$skews ne {}} {
+    lassign [spread $skews] low mean high
+    lappend path_table [format "%5d %8.3f %8.3f %8.3f" [llength $skews] $low $mean $high]
+  }
+}
+
 # axi_clk against clk
 set pair_table {}
 foreach corner $timed_corners {
@@ -366,6 +438,18 @@ say "The flow builds the tree with a skew bound of $tree_max_skew ns and delays 
 say ""
 say [format "%-8s %-9s %7s %8s %8s %8s %8s" corner clock sinks min mean max skew]
 foreach line $table {
+  say $line
+}
+say ""
+say "clk registers at slow, by branch."
+say [format "%-16s %7s %8s %8s %8s %8s" branch sinks min mean max skew]
+foreach line $branch_table {
+  say $line
+}
+say ""
+say "Clock skew (capture minus launch latency, derates included) on the 100 worst clk setup paths at slow, in ns."
+say [format "%5s %8s %8s %8s" paths min mean max]
+foreach line $path_table {
   say $line
 }
 say ""
