@@ -96,3 +96,29 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
      - major
      - Every writer keeps its queue number decoded in registers loaded with the number (16 low lines and one line per group of 16), and a queue's write enable is an and of two lines (``iowa_queue_decode``).
      - assertions on each decoded register in every bench run; the equivalence check of the routed netlist; setup at the gate enables in the next sign-off run
+   * - R17
+     - Run r08: the flow's extraction read the r08 layout as met (+0.143 ns) where sign-off read −0.267 ns, because sign-off multiplies the nominal capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow did not.
+     - major
+     - The flow extracts once as sign-off does and reads each corner's SPEF with its factor (``extract_corners``). The routed repair's margins come from the measured residual (0.03 ns setup, 0.02 ns hold).
+     - ``scripts/correlate_timing.py`` on the worst 100 endpoints of each kind (run r10)
+   * - R18
+     - Run r08: 159 ports meet logic with no buffer, because the routed repair removed port buffers that were not protected.
+     - minor
+     - A buffer beside every switching port from placement on, do-not-touch; ``insert_buffer`` for a port that ``buffer_ports`` passes over (``axi_rst_n``), and the reset delay cells behind it, do-not-touch.
+     - sign-off's electrical check (port buffers) in each run
+   * - R19
+     - Run r10: the registers of ``clk`` spread 0.59 ns at the slow corner. The leaf buffers of the macro capture registers joined no channel group and were legalized outside the exclusive channel, up to 700 um from their registers. ``axi_clk``'s delay cells overshot ``clk``'s mean by 0.42 ns.
+     - minor
+     - Clock buffers join the channel of their registers before their first legalization, and ``axi_clk``'s delay ends in buffers.
+     - ``make clock-tree`` (spread by branch, launch-to-capture skew of the 100 worst setup paths)
+   * - R20
+     - Sign-off's register comparison names the bits of unpacked arrays over the whole array, and synthesis named them by element, so 549 registers from the allocator's free lists on did not pair.
+     - minor
+     - Synthesis names array bits as sign-off's reading does (``tools/README.rst``). The ``[[retimed]]`` entries that had stood for these registers are gone.
+     - sign-off's rtl check
+   * - R21
+     - Runs r10 and later: the descriptor macros' BIST inputs, each tied on a net of its own, alternate at 0.51 um with their functional twins, and the router left knots between a tie net and an address net that no further call opened; the shared tie cells also left BIST pins over the 0.38 ns slew limit of the fast corner.
+     - minor
+     - Each BIST input shares its functional twin's net in the SRAM wrappers (BIST_EN stays low, so the macro ignores it), which takes about 1,000 tie cells out.
+     - router violation reports; sign-off's electrical check at the fast corner
+

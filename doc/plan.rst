@@ -766,6 +766,8 @@ One change has been made since, for a reason from a sign-off report. Run r08 mis
 
 The same change keeps by name the nets that A1 connects to (the A1 table below), because synthesis had dropped every one of them. The AD stage now also decides whether its queue is empty or holds one copy (``ad_was_empty``, ``ad_was_single``) and EW registers the two results, where EW compared the registered count before. Keeping ``hidden`` by name cost 1,700 cells in synthesis, so A1 finds it through ``handoff_match``.
 
+The SRAM wrappers then gave each BIST input its functional twin's net in place of a tie cell, for the router reports of runs r10 and later (finding R21).
+
 Measured results
 ~~~~~~~~~~~~~~~~
 

@@ -9,6 +9,9 @@ module iowa_sram_1p512x32 (
 
   logic [31:0] macro_data;
 
+  // each BIST input shares its functional twin's net: the macro ignores it
+  // while BIST_EN is low, and the twins' pins alternate at 0.51 um, where a
+  // tie net between two signal pins left the router knots it could not open
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(read | write),
@@ -24,9 +27,9 @@ module iowa_sram_1p512x32 (
     .A_BIST_MEN(1'b0),
     .A_BIST_WEN(1'b0),
     .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
-    .A_BIST_DIN(32'd0),
-    .A_BIST_BM(32'd0)
+    .A_BIST_ADDR(address),
+    .A_BIST_DIN(write_data),
+    .A_BIST_BM({32{1'b1}})
   );
 
   // capture register beside the macro

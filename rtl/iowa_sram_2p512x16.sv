@@ -15,6 +15,9 @@ module iowa_sram_2p512x16 (
   logic [15:0] a_macro_data;
   logic [15:0] b_macro_data;
 
+  // each BIST input shares its functional twin's net: the macro ignores it
+  // while BIST_EN is low, and the twins' pins alternate at 0.51 um, where a
+  // tie net between two signal pins left the router knots it could not open
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(a_read | a_write),
@@ -30,9 +33,9 @@ module iowa_sram_2p512x16 (
     .A_BIST_MEN(1'b0),
     .A_BIST_WEN(1'b0),
     .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
-    .A_BIST_DIN(16'd0),
-    .A_BIST_BM(16'd0),
+    .A_BIST_ADDR(a_address),
+    .A_BIST_DIN(a_write_data),
+    .A_BIST_BM({16{1'b1}}),
     .B_CLK(clk),
     .B_MEN(b_read | b_write),
     .B_WEN(b_write),
@@ -47,9 +50,9 @@ module iowa_sram_2p512x16 (
     .B_BIST_MEN(1'b0),
     .B_BIST_WEN(1'b0),
     .B_BIST_REN(1'b0),
-    .B_BIST_ADDR(9'd0),
-    .B_BIST_DIN(16'd0),
-    .B_BIST_BM(16'd0)
+    .B_BIST_ADDR(b_address),
+    .B_BIST_DIN(b_write_data),
+    .B_BIST_BM({16{1'b1}})
   );
 
   // capture registers beside the macro
