@@ -73,7 +73,7 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
-.PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares check signoff clean \
+.PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff clean \
   check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
 
 all: final
@@ -198,18 +198,34 @@ check-equiv: check-place
 	$(MAKE) equiv EQUIV_NETLIST=$$(ls $(BUILD_DIR)/3_place.v $(BUILD_DIR)/4_cts.v $(BUILD_DIR)/5_route.v $(BUILD_DIR)/5_eco.v 2>/dev/null | tail -n 1) \
 	  EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
 
-# full sign-off from a clean build, outside CI
+# slack of the paths that the A1 changes lengthen, at sign-off's extraction
+a1-reserve:
+	@export CHECK_DB=$(LAYOUT_DB); $(call script_recipe,scripts/report_a1_reserve.tcl,report_a1_reserve); grep -h "^a1 reserve" $(LOG_DIR)/report_a1_reserve.log
+
+# full sign-off of A0 and of A1 from a clean build, outside CI, one whole
+# sign-off run after the other; SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
+A1_BUILD_DIR = build/$(DESIGN_TOP)_a1
+
 signoff:
-	rm -rf $(BUILD_DIR)
-	$(MAKE) final views
+	rm -rf $(BUILD_DIR) $(A1_BUILD_DIR)
+	$(MAKE) final
+	$(MAKE) views
+	$(MAKE) a1 a1-synth
+	$(MAKE) views REVISION_DIR=$(A1_BUILD_DIR)
 	status=0; \
 	$(MAKE) sim || status=1; \
+	$(MAKE) sim-a1 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan || status=1; \
-	$(MAKE) clock-tree spares || status=1; \
+	$(MAKE) scan SCAN_NETLIST=$(A1_BUILD_DIR)/final/final.v BUILD_DIR=$(A1_BUILD_DIR) || status=1; \
+	$(MAKE) clock-tree spares a1-reserve || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) check-views REVISION_DIR=$(A1_BUILD_DIR) || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final/final.def $(MAKE) -o check-place check-floorplan || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
+	signoff run $(A1_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(A1_BUILD_DIR)/signoff || status=1; \
 	exit $$status
 
 clean:
