@@ -19,7 +19,9 @@ a1-layout: LOG_DIR = $(A1_DIR)/logs
 a1-layout: STAMP_DIR = $(A1_DIR)/stamps
 
 A1_LAYOUT_RECIPE = \
-  rm -rf $(A1_START) $(A1_DIR)/final $(A1_DIR)/reports $(A1_DIR)/spef && mkdir -p $(A1_START) && \
+  rm -rf $(A1_START) $(A1_DIR)/5_event.odb $(A1_DIR)/5_eco.odb $(A1_DIR)/6_final.odb $(A1_DIR)/final $(A1_DIR)/reports $(A1_DIR)/spef \
+    $(A1_DIR)/xor.log $(A1_DIR)/equiv && \
+  mkdir -p $(A1_START) && \
   cp $(A0_LAYOUT) $(A1_START)/ && cp -r $(A0_DIR)/synth/stages $(A1_START)/stages && \
   export BUILD_DIR=$(A1_DIR) ECO_IN=$(A1_START)/6_final.odb ECO_OUT=$(A1_DIR)/5_event.odb && \
   $(call layout_recipe,eco/a1_event_bypass.tcl) && \
