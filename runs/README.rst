@@ -13,6 +13,7 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r06_signoff_first.rst``: the first whole sign-off run, and the fixes it called for.
 - ``r07_signoff_frozen.rst``: sign-off on the frozen outline.
 - ``r08_signoff_eco.rst``: sign-off with the routed repair's margins; the figures of the README.
+- ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r08) and is committed as that command wrote it. ``r08_final.png`` is the routed layout of run r08, drawn by ``flow/picture.tcl``.
 
@@ -95,3 +96,5 @@ the LEF missing                                        ``check files: FAIL, miss
 =====================================================  ==============================================================================
 
 Each of those runs exited with 1, and ``check views: FAIL`` closed it.
+
+The A1 scripts' own checks failed as they should on spoiled runs made by scratch copies outside the repository. A copy of the event and bypass script that moved one filler cell by one site before routing stopped with ``eco: a1_event_bypass changed the placement: FILLER_0_0 moved or changed`` and wrote no database. A copy of the underflow script given a limit of 20 gates stopped with ``eco: a1_underflow needs 22 gates, over its limit of 20``. The equivalence check of ``make a1-equiv``, given the routed A1 netlist and the unpatched A0 RTL, ended with ``Verdict: NOT-EQUIVALENT (exit 1)``, where the patched RTL is proved equal.
