@@ -36,6 +36,11 @@ layout_recipe = \
   $(FLOW_ENV) $(LAYOUT_SHELL) $(1) > $(LOG_DIR)/$(basename $(notdir $(1))).log 2>&1 \
     || { tail -n 40 $(LOG_DIR)/$(basename $(notdir $(1))).log; exit 1; }
 
+# revision A1's scripts route with antenna cures by metal bridges alone, since
+# a metal-only change may add no diode
+ECO_ROUTE_OPTIONS = -bridge_antennas
+export ECO_ROUTE_OPTIONS
+
 # a script of the router's shell outside the flow, timed as sign-off's modes
 script_recipe = \
   mkdir -p $(LOG_DIR) && \
