@@ -300,11 +300,13 @@ proc finish_eco {change limit} {
   puts "eco: $change routes [llength $::eco_nets] nets again: [join [lmap net $::eco_nets {$net getName}] { }]"
   global_route -end_incremental
 
-  # antennas are cured by bridges on other layers, since no diode may be added
+  # antennas are cured by bridges on other layers, since no diode may be
+  # added; the router's own option for that comes with the tools
   set drc_report $::report_dir/$change.drc.rpt
   for {set call 0} {$call < 4} {incr call} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
-      -top_routing_layer $::max_routing_layer -droute_end_iter 64 -bridge_antennas -verbose 1
+      -top_routing_layer $::max_routing_layer -droute_end_iter 64 -verbose 1 \
+      {*}$::env(ECO_ROUTE_OPTIONS)
     set file [open $drc_report r]
     set violations [regexp -all -line {^violation type} [read $file]]
     close $file

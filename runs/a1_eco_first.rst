@@ -19,9 +19,7 @@ worst hold at fast         +0.287 ns (``stage2_slot[3]``)         +0.373 ns (the
 
 The rewired A0 gate is the one where ``handoff_was_empty`` meets the hand-off compare. Repair had moved it off ``handoff_match`` onto an inner gate of the compare, and its ``handoff_was_empty`` input is now tied low. The flag flop keeps its clock leaf and scan link, and its output net is renamed ``u_register_file.underflow_flag``.
 
-The whole layout read +0.023 ns of setup at the slow corner and +0.055 ns of hold at the fast corner by the flow's own extraction, against +0.028 ns and +0.053 ns for A0. The GDS XOR passed with every layer outside Metal1 to TopMetal2 unchanged (Metal2 drawing differed in 7,996 polygons, Via2 in 8,098). The equivalence check proved the routed A1 netlist equal to the patched RTL::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+The whole layout read +0.023 ns of setup at the slow corner and +0.055 ns of hold at the fast corner by the flow's own extraction, against +0.028 ns and +0.053 ns for A0. The GDS XOR passed with every layer outside Metal1 to TopMetal2 unchanged (Metal2 drawing differed in 7,996 polygons, Via2 in 8,098). The equivalence check proved the routed A1 netlist equal to the patched RTL (exit 0), with registers unpaired and ``scan_en`` held at 0, in about 1.5 minutes.
 
 Sign-off's logic group (``--only logic``) passed size, structure, crossings, equiv, rtl and frozen. The frozen check counted 0 cells added, removed, resized or moved and 223 nets routed again, more than the scripts' 128 because the router moved neighbouring wires.
 
