@@ -77,17 +77,47 @@ global_placement -timing_driven -routability_driven -density $place_density
 join_channel_groups
 estimate_parasitics -placement
 
-# spare clusters on a square grid
+# spare clusters
 set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set halo [expr {round($macro_halo * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend blocked [$inst getBBox]
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 foreach blockage [$block getBlockages] {
-  lappend blocked [$blockage getBBox]
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
+set region_boxes {}
+set region_bounds {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list $box [lindex [$region getGroups] 0]]
+    lappend region_bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc region_at {x y} {
+  for {set k 0} {$k < [llength $::region_bounds]} {incr k} {
+    lassign [lindex $::region_bounds $k] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $k
+    }
+  }
+  return -1
+}
+
+# cluster count from the share
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -96,94 +126,274 @@ foreach inst [$block getInsts] {
   }
 }
 set cluster_area 0.0
-foreach {cell count} $spare_cluster {
+foreach {cell count} [list {*}$spare_cluster [lindex $tie_low_cell 0] 1 [lindex $tie_high_cell 0] 1] {
   set master [$db findMaster $cell]
   set cluster_area [expr {$cluster_area + $count * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
+set share_clusters [expr {round($spare_share * $logic_area * (1.0 + $tree_repair_growth) / $cluster_area)}]
 
-proc inside {box x y} {
-  expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
+# free points on a 10 um grid
+# a bin counts as reached when its centre lies within the reach less the
+# margin, which takes up the bin's half diagonal and the legaliser's spread
+set bin [expr {10 * $dbu}]
+set reach [expr {($spare_reach - $spare_margin) * $dbu}]
+set bucket [expr {int(ceil($reach))}]
+set free_points {}
+for {set x [expr {$core_x0 + $bin / 2}]} {$x < $core_x1} {incr x $bin} {
+  set spans {}
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1} {
+      lappend spans $y0 $y1
+    }
+  }
+  for {set y [expr {$core_y0 + $bin / 2}]} {$y < $core_y1} {incr y $bin} {
+    set free 1
+    foreach {y0 y1} $spans {
+      if {$y >= $y0 && $y <= $y1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend free_points $x $y
+      set region_of([expr {$x / $bin}],[expr {$y / $bin}]) [region_at $x $y]
+    }
+  }
 }
 
-proc grid_sites {core pitch blocked} {
-  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+# room for a cluster
+# a cluster goes only where the bins 20 um round it are free and of its own
+# region, because the legaliser pushed a cluster set against a blockage edge
+# about 40 um aside
+set room 2
+foreach {x y} $free_points {
+  set column [expr {$x / $bin}]
+  set row [expr {$y / $bin}]
+  set roomy 1
+  for {set dx -$room} {$dx <= $room && $roomy} {incr dx} {
+    for {set dy -$room} {$dy <= $room} {incr dy} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {![info exists region_of($key)] || $region_of($key) != $region_of($column,$row)} {
+        set roomy 0
+        break
+      }
+    }
+  }
+  if {$roomy} {
+    set room_at($column,$row) 1
+  }
+}
+
+proc neighbours {x y span} {
+  set column [expr {$x / $::bucket}]
+  set row [expr {$y / $::bucket}]
+  set keys {}
+  for {set dx -$span} {$dx <= $span} {incr dx} {
+    for {set dy -$span} {$dy <= $span} {incr dy} {
+      lappend keys [expr {$column + $dx}],[expr {$row + $dy}]
+    }
+  }
+  return $keys
+}
+
+# lattice points without room move to the nearest point with room in their
+# own cell, which puts them into the channels and strips beside the macros
+proc lattice {columns rows} {
+  global core_x0 core_y0 core_x1 core_y1 bin room_at
+  set pitch_x [expr {double($core_x1 - $core_x0) / $columns}]
+  set pitch_y [expr {double($core_y1 - $core_y0) / $rows}]
+  set spacing [expr {min($pitch_x, $pitch_y) / 2}]
   set sites {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
-      set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
-      set free 1
-      foreach box $blocked {
-        if {[inside $box $x $y]} {
-          set free 0
+      set x [expr {$core_x0 + round(($column + 0.5) * $pitch_x)}]
+      set y [expr {$core_y0 + round(($row + 0.5) * $pitch_y)}]
+      if {[info exists room_at([expr {$x / $bin}],[expr {$y / $bin}])]} {
+        lappend sites [list $x $y]
+        continue
+      }
+      set first_x [expr {int(ceil(($x - $pitch_x / 2 - $core_x0 - $bin / 2) / $bin))}]
+      set last_x [expr {int(floor(($x + $pitch_x / 2 - $core_x0 - $bin / 2) / $bin))}]
+      set first_y [expr {int(ceil(($y - $pitch_y / 2 - $core_y0 - $bin / 2) / $bin))}]
+      set last_y [expr {int(floor(($y + $pitch_y / 2 - $core_y0 - $bin / 2) / $bin))}]
+      set nearest {}
+      set nearest_distance Inf
+      for {set i $first_x} {$i <= $last_x} {incr i} {
+        set bin_x [expr {$core_x0 + $bin / 2 + $i * $bin}]
+        for {set j $first_y} {$j <= $last_y} {incr j} {
+          set bin_y [expr {$core_y0 + $bin / 2 + $j * $bin}]
+          if {[info exists room_at([expr {$bin_x / $bin}],[expr {$bin_y / $bin}])]} {
+            set distance [expr {hypot($bin_x - $x, $bin_y - $y)}]
+            if {$distance < $nearest_distance} {
+              set nearest [list $bin_x $bin_y]
+              set nearest_distance $distance
+            }
+          }
+        }
+      }
+      if {$nearest eq {}} {
+        continue
+      }
+      # two moved points may meet at the edge of their cells, and then one is enough
+      set crowded 0
+      foreach site $sites {
+        if {hypot([lindex $site 0] - [lindex $nearest 0], [lindex $site 1] - [lindex $nearest 1]) < $spacing} {
+          set crowded 1
           break
         }
       }
-      if {$free} {
-        lappend sites [list $x $y]
+      if {!$crowded} {
+        lappend sites $nearest
       }
     }
   }
   return $sites
 }
 
-# the pitch starts where every point of a grid square lies within 0.95 of the
-# reach of its centre (reach times 1.34), and narrows until the clusters take
-# their share of the cell area
-set share_clusters [expr {$spare_share * $logic_area * (1.0 + $tree_repair_growth) / $cluster_area}]
-set pitch [expr {round($spare_reach * 1.34 * $dbu)}]
-set sites [grid_sites $core $pitch $blocked]
-while {[llength $sites] < $share_clusters && $pitch > 50 * $dbu} {
-  set pitch [expr {$pitch - 5 * $dbu}]
-  set sites [grid_sites $core $pitch $blocked]
+proc nearest_distances {sites} {
+  foreach site $sites {
+    lassign $site x y
+    lappend near([expr {$x / $::bucket}],[expr {$y / $::bucket}]) $x $y
+  }
+  set distances {}
+  foreach {x y} $::free_points {
+    set nearest Inf
+    foreach key [neighbours $x $y 1] {
+      if {[info exists near($key)]} {
+        foreach {site_x site_y} $near($key) {
+          set nearest [expr {min($nearest, hypot($site_x - $x, $site_y - $y))}]
+        }
+      }
+    }
+    lappend distances $nearest
+  }
+  return $distances
 }
 
-set region_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes [list $box [lindex [$region getGroups] 0]]
+proc reached {x y} {
+  upvar 1 open open open_at open_at
+  set found {}
+  foreach key [neighbours $x $y 1] {
+    if {![info exists open_at($key)]} {
+      continue
+    }
+    foreach index $open_at($key) {
+      if {[info exists open($index)]} {
+        lassign $open($index) open_x open_y
+        if {hypot($open_x - $x, $open_y - $y) <= $::reach} {
+          lappend found $index
+        }
+      }
+    }
   }
+  return $found
 }
 
-# cells that no grid site reaches get a cluster of their own, in bins of 20 um
-set bin [expr {20 * $dbu}]
-set reach [expr {$spare_reach * 0.95 * $dbu}]
-# every point where the flow may still put a cell counts, the channels and the
-# strips beside the macros too, since the tree and repair fill them later
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
+# greedy cover of the free points out of reach
+proc cover {sites} {
+  set index 0
+  foreach {x y} $::free_points distance [nearest_distances $sites] {
+    if {$distance > $::reach} {
+      set open($index) [list $x $y]
+      lappend open_at([expr {$x / $::bucket}],[expr {$y / $::bucket}]) $index
+      incr index
+    }
   }
-}
-for {set x [expr {[$core xMin] + $bin / 2}]} {$x < [$core xMax]} {incr x $bin} {
-  for {set y [expr {[$core yMin] + $bin / 2}]} {$y < [$core yMax]} {incr y $bin} {
-    set free 1
-    foreach box $macro_boxes {
-      if {[inside $box $x $y]} {
-        set free 0
+  set candidates {}
+  foreach {x y} $::free_points {
+    if {![info exists ::room_at([expr {$x / $::bin}],[expr {$y / $::bin}])]} {
+      continue
+    }
+    foreach key [neighbours $x $y 1] {
+      if {[info exists open_at($key)]} {
+        lappend candidates_at([expr {$x / $::bucket}],[expr {$y / $::bucket}]) [llength $candidates]
+        lappend candidates [list $x $y]
         break
       }
     }
-    if {$free} {
-      set occupied([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
+  }
+  set gain {}
+  foreach candidate $candidates {
+    lappend gain [llength [reached {*}$candidate]]
+  }
+  set added {}
+  while {[array size open] > 0} {
+    set best 0
+    for {set k 1} {$k < [llength $gain]} {incr k} {
+      if {[lindex $gain $k] > [lindex $gain $best]} {
+        set best $k
+      }
+    }
+    if {[llength $gain] == 0 || [lindex $gain $best] == 0} {
+      error "spares: [array size open] free points lie out of reach of every place with room for a cluster"
+    }
+    lassign [lindex $candidates $best] x y
+    lappend added [list $x $y]
+    foreach index [reached $x $y] {
+      unset open($index)
+    }
+    foreach key [neighbours $x $y 2] {
+      if {[info exists candidates_at($key)]} {
+        foreach k $candidates_at($key) {
+          lset gain $k [llength [reached {*}[lindex $candidates $k]]]
+        }
+      }
     }
   }
+  return $added
 }
-foreach key [lsort [array names occupied]] {
-  lassign $occupied($key) x y
-  set covered 0
-  foreach site $sites {
-    if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
-      set covered 1
+
+# lattice and cover
+# each lattice cell lies within the reach of its centre and within 1.25 of
+# square, and the lattice whose count with its cover comes nearest the share
+# is taken, the tightest on a tie
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set cover_count 0
+set tried {}
+set chosen {}
+for {set round 0} {$round < 4} {incr round} {
+  set best {}
+  for {set columns 1} {$columns <= $width / (50 * $dbu)} {incr columns} {
+    set pitch_x [expr {double($width) / $columns}]
+    set rows_low [expr {max(1, int(ceil($height / (1.25 * $pitch_x))))}]
+    set rows_high [expr {max(1, int(floor($height / (0.8 * $pitch_x))))}]
+    if {$columns * $rows_low > 3 * $share_clusters} {
       break
     }
+    for {set rows $rows_low} {$rows <= $rows_high} {incr rows} {
+      set diagonal [expr {hypot($pitch_x, double($height) / $rows)}]
+      if {$diagonal > 2 * $reach} {
+        continue
+      }
+      set miss [expr {abs([llength [lattice $columns $rows]] + $cover_count - $share_clusters)}]
+      if {$best eq {} || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $diagonal < [lindex $best 1])} {
+        set best [list $miss $diagonal $columns $rows]
+      }
+    }
   }
-  if {!$covered} {
-    lappend sites [list $x $y]
+  set layout [lrange $best 2 3]
+  if {[dict exists $tried $layout]} {
+    break
+  }
+  set grid [lattice {*}$layout]
+  set added [cover $grid]
+  set cover_count [llength $added]
+  dict set tried $layout [list [expr {abs([llength $grid] + $cover_count - $share_clusters)}] $grid $added]
+}
+# the rounds can swing between two lattices, and the one nearer the share is kept
+set miss Inf
+dict for {layout result} $tried {
+  if {[lindex $result 0] < $miss} {
+    lassign $result miss grid added
+    set chosen $layout
   }
 }
+set sites [concat $grid $added]
+set pitch_x [expr {$width / double([lindex $chosen 0] * $dbu)}]
+set pitch_y [expr {$height / double([lindex $chosen 1] * $dbu)}]
+set farthest [tcl::mathfunc::max {*}[nearest_distances $sites]]
 
 set spare_count 0
 set spare_area 0.0
@@ -194,12 +404,8 @@ foreach site $sites {
   set cluster spare_[incr cluster_index]
   lassign [tie_net $tie_low_cell ${cluster}_tie_low] tie_low low_net
   lassign [tie_net $tie_high_cell ${cluster}_tie_high] tie_high high_net
-  set group NULL
-  foreach entry $region_boxes {
-    if {[inside [lindex $entry 0] $x $y]} {
-      set group [lindex $entry 1]
-    }
-  }
+  set region [region_at $x $y]
+  set group [expr {$region < 0 ? "NULL" : [lindex $region_boxes $region 1]}]
   set members [list $tie_low $tie_high]
   foreach {cell count} $spare_cluster {
     set master [$db findMaster $cell]
@@ -239,8 +445,9 @@ foreach site $sites {
     incr spare_count
   }
 }
-puts [format "spares: %d clusters, %d cells, %.0f um2, pitch %.0f um" \
-  [llength $sites] $spare_count $spare_area [expr {$pitch / double($dbu)}]]
+puts [format "spares: %d clusters for a share of %d, %d on a %.0f x %.0f um lattice and %d to reach the rest, %d cells, %.0f um2, farthest free point %.1f um" \
+  [llength $sites] $share_clusters [llength $grid] $pitch_x $pitch_y [llength $added] \
+  $spare_count $spare_area [expr {$farthest / double($dbu)}]]
 
 # clock domain of each scan flop, traced back through clock gates and buffers to a port
 proc clock_port {iterm} {

@@ -127,6 +127,7 @@ set spare_cluster {
   sg13g2_a21oi_1   1
 }
 set spare_reach 200.0
+set spare_margin 15.0
 set port_buffer_cell sg13g2_buf_4
 # sign-off loads every wire 1.12 times at slow, and the macros' input slew
 # limit is 0.38 ns at fast, so repairs keep a fifth of each limit in hand
