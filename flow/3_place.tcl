@@ -346,8 +346,9 @@ proc cover {sites} {
 
 # lattice and cover
 # each lattice cell lies within the reach of its centre and within 1.25 of
-# square, and the lattice whose count with its cover comes nearest the share
-# is taken, the tightest on a tie
+# square; the lattice whose count with its cover comes nearest the share from
+# below is taken, the tightest on a tie, because the floorplan keeps room for
+# the share alone, and one over the share only when none fits
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
 set cover_count 0
@@ -367,7 +368,8 @@ for {set round 0} {$round < 4} {incr round} {
       if {$diagonal > 2 * $reach} {
         continue
       }
-      set miss [expr {abs([llength [lattice $columns $rows]] + $cover_count - $share_clusters)}]
+      set total [expr {[llength [lattice $columns $rows]] + $cover_count}]
+      set miss [expr {$total <= $share_clusters ? $share_clusters - $total : $total}]
       if {$best eq {} || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $diagonal < [lindex $best 1])} {
         set best [list $miss $diagonal $columns $rows]
       }
@@ -380,7 +382,8 @@ for {set round 0} {$round < 4} {incr round} {
   set grid [lattice {*}$layout]
   set added [cover $grid]
   set cover_count [llength $added]
-  dict set tried $layout [list [expr {abs([llength $grid] + $cover_count - $share_clusters)}] $grid $added]
+  set total [expr {[llength $grid] + $cover_count}]
+  dict set tried $layout [list [expr {$total <= $share_clusters ? $share_clusters - $total : $total}] $grid $added]
 }
 # the rounds can swing between two lattices, and the one nearer the share is kept
 set miss Inf
