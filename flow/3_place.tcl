@@ -12,6 +12,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# the nets that A1 connects to keep their names and drivers
+foreach name $a1_kept_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "place: the netlist has no net $name, which A1 connects to"
+  }
+  $net setDoNotTouch 1
+}
+
 proc bterm_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]

@@ -71,6 +71,7 @@ set macro_channel 130.0
 set macro_pair_space 40.0
 set macro_stack_space 40.0
 set macro_halo 3.0
+set channel_join_reach 50.0
 set channel_depth 3
 
 # kinds by master and instance path; banks are numbered by the path's last index
@@ -129,6 +130,14 @@ set spare_cluster {
 set spare_reach 200.0
 set spare_margin 15.0
 set port_buffer_cell sg13g2_buf_4
+# nets that revision A1 connects to, which no repair may buffer or take apart
+set a1_kept_nets {
+  u_queue_manager.u_admission.ad_was_empty
+  u_queue_manager.u_dequeue.handoff_match
+  u_queue_manager.u_copy_count.departure_in_record
+  u_queue_manager.u_copy_count.count_read_zero
+  u_register_file.error_write
+}
 # sign-off loads every wire 1.12 times at slow, and the macros' input slew
 # limit is 0.38 ns at fast, so repairs keep a fifth of each limit in hand
 set repair_slew_margin 20
@@ -264,6 +273,20 @@ proc report_corner_timing {prefix} {
 # repair buffers join no group, so those that serve only a channel's cells or
 # macros are added to its group before each legalization. Repair reuses
 # buffers on other nets, so earlier members are judged again too.
+proc distance_to_group {inst group} {
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach box [[$group getRegion] getBoundaries] {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 proc join_channel_groups {} {
   set block [ord::get_db_block]
   set halo [expr {round(($::macro_halo + 1.0) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -335,6 +358,11 @@ proc join_channel_groups {} {
         if {[llength $groups] == 1 && $groups ne "none" && [llength [$output getBTerms]] == 0} {
           set target $groups
         }
+      }
+      # a buffer that repair put far from the channel of its loads stays out
+      # of it, or legalization would carry it across the die
+      if {$target ne {} && [distance_to_group $inst $target] > $::channel_join_reach * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        set target {}
       }
       set current [$inst getGroup]
       if {$current ne "NULL" && $current ne $target} {
