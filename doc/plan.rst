@@ -659,9 +659,30 @@ All flops are replaced by scan flops after floorplanning. Sixteen chains are sti
 Spare cells
 -----------
 
-Spare cells make up about 2% of the standard-cell area, in clusters of one fixed mix. A cluster holds two scan flops, already on a clock leaf and in a chain, four mux2, three nand2, three nor2, two inverters, two xnor2, an and2, an or2 and an a21oi. That is 19 cells and 310 um2 at drive strength 1. At 3.4 mm2 of cells, 2% gives about 218 clusters (estimate).
+Spare cells make up about 2% of the standard-cell area, in clusters of one fixed mix. A cluster holds two scan flops, already on a clock leaf and in a chain, four mux2, three nand2, three nor2, two inverters, two xnor2, an and2, an or2 and an a21oi. That is 19 cells and 310 um2 at drive strength 1, and 325 um2 with the cluster's two tie cells. The number of clusters is 2% of the cell area after global placement, grown by the 15% that the floorplan allows for the clock tree and repair, divided by 325 um2. Spares are placed after global placement with their inputs tied.
 
-No logic may lie more than 200 um from a cluster. A square grid meets that with a pitch of up to 280 um. Spreading the 218 clusters over the 5.8 mm2 of the core outside the macros gives a pitch of about 165 um, so the farthest cell is about 115 um from a cluster. Each channel gets clusters of its own at the grid's rows, because its registers lie up to 850 um north of the logic area. Spares are placed after global placement with their inputs tied.
+No logic may lie more than 200 um from a cluster. The rule holds for every free point of the core, the channels and the strips beside the macros included, because the clock tree and repair place cells there after the spares. Reach is worked out on 10 um bins, and a bin is reached when its centre lies within 185 um of a cluster. The margin of 15 um takes up the bin's half diagonal of 7 um and the legaliser's spread of a cluster.
+
+Clusters stand on a rectangular lattice over the whole core. Each lattice cell lies within 185 um of its centre and within 1.25 of square, which allows a pitch of up to about 260 um. Of these lattices, the one whose cluster count comes nearest the share from below is taken, because the floorplan keeps room for that share alone. A lattice point that falls on a macro, its halo or a placement blockage moves to the nearest free point of its own cell, so the lattice's rows go on up the channels and into the strips beside the macros. A moved point less than half a pitch from another is dropped. A cluster needs free rows of its own region for 20 um on every side, since the legaliser pushed a cluster set against a blockage edge about 40 um aside in a trial. A free point that the lattice leaves out of reach gets a further cluster, at the free point with room that reaches the most such points.
+
+.. list-table:: Spare clusters of run r09 (commit 4c52e7b)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - lattice
+     - 20 columns by 8 rows, 171 × 214 um
+   * - clusters
+     - 113, of which 80 in the logic area, 4 in each channel, 4 in the strip east of the copy-count columns and 5 under the shorter macro columns
+   * - share of the other cells
+     - 2.22% placed, 2.08% after the clock tree, 2.06% routed
+   * - farthest cell from a spare cell
+     - 130.7 um placed, 139.9 um after the clock tree and routed
+   * - farthest free point from a spare cell
+     - 138.7 um placed, 182.0 um after the clock tree and routed
+
+The clock tree's leaf buffers fill channels 0 and 4, and the legaliser then moves the clusters there by up to 190 um along the channel, which is why the farthest free point lies further out after the tree.
 
 A1 respin
 ---------
@@ -801,3 +822,6 @@ The figures below come from run r08 (the layout of commit ea09569) unless named.
    * - enqueued and dequeued per cycle
      - 1.0
      - 1.0 and 1.0 (bench run workload)
+   * - spare clusters
+     - about 2% of the cells, every free point within 200 um
+     - 113 clusters, 2.06% routed, farthest free point 182.0 um (run r09)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``runs.csv`` holds one row for each run that decided something. Setup figures are the slow corner (1.08 V, 125 C) in functional mode with 5% derates, hold the worse of slow and fast. Runs r01 to r05 give the flow's own timing; r06 to r08 give sign-off's, on its own extraction. Overflow is the global router's total overflow in tracks. Cell area counts standard cells without macros and without spares.
+``runs.csv`` holds one row for each run that decided something. Setup figures are the slow corner (1.08 V, 125 C) in functional mode with 5% derates, hold the worse of slow and fast. Runs r01 to r05 and r09 give the flow's own timing; r06 to r08 give sign-off's, on its own extraction. Overflow is the global router's total overflow in tracks. Cell area counts standard cells without macros and without spares.
 
 Each record below gives the cause, the fix and the figures before and after.
 
@@ -13,6 +13,7 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r06_signoff_first.rst``: the first whole sign-off run, and the fixes it called for.
 - ``r07_signoff_frozen.rst``: sign-off on the frozen outline.
 - ``r08_signoff_eco.rst``: sign-off with the routed repair's margins; the figures of the README.
+- ``r09_spares.rst``: the spare clusters laid out from the reach, against the square grid.
 - ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r08) and is committed as that command wrote it. ``r08_final.png`` is the routed layout of run r08, drawn by ``flow/picture.tcl``.
