@@ -14,6 +14,7 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r07_signoff_frozen.rst``: sign-off on the frozen outline.
 - ``r08_signoff_eco.rst``: sign-off with the routed repair's margins; the figures of the README.
 - ``r09_spares.rst``: the spare clusters laid out from the reach, against the square grid.
+- ``r10_flow_correlation.rst``: the flow timed at sign-off's extraction, its correlation with sign-off, and the clock-gate enables.
 - ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r08) and is committed as that command wrote it. ``r08_final.png`` is the routed layout of run r08, drawn by ``flow/picture.tcl``.
@@ -99,3 +100,9 @@ the LEF missing                                        ``check files: FAIL, miss
 Each of those runs exited with 1, and ``check views: FAIL`` closed it.
 
 The A1 scripts' own checks failed as they should on spoiled runs made by scratch copies outside the repository. A copy of the event and bypass script that moved one filler cell by one site before routing stopped with ``eco: a1_event_bypass changed the placement: FILLER_0_0 moved or changed`` and wrote no database. A copy of the underflow script given a limit of 20 gates stopped with ``eco: a1_underflow needs 22 gates, over its limit of 20``. The equivalence check of ``make a1-equiv``, given the routed A1 netlist and the unpatched A0 RTL, found them not equivalent (exit 1, and ``equivalence: exit 1, not proved`` from the make rule), where the patched RTL is proved equal.
+
+Failing runs of the timing comparison and the A1 reserve report
+----------------------------------------------------------------
+
+``scripts/correlate_timing.py`` was given a sign-off folder that does not exist, and stopped with exit 1 on the missing ``sta.tsv``. ``make a1-reserve`` was run on the layout of commit 48bc046: its first version stopped with ``a1 reserve: no path found through u_queue_manager.u_admission.ad_was_empty`` because it read the timing report's text from a command that prints it, and a later version stopped on ``count_read_zero``, which A0 does not read, until the report took such a net's arrival against the required time of the registers that A1 connects it to. With the DQ head group measured through ``handoff_match`` to any endpoint it printed ``DQ head select worst 0.481 ns at slow, SHORT of the 0.5 ns reserve`` and exited 1.
+

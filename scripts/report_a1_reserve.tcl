@@ -26,7 +26,7 @@ set groups {
   }
   {DQ head select} 1 {
     via u_queue_manager.u_dequeue.handoff_match
-    to {u_queue_manager.u_dequeue.stage2_slot*/D}
+    to {u_queue_manager.u_dequeue.stage2_slot*/D u_queue_manager.u_dequeue.descriptor_read_slot*/D}
     to {u_queue_manager.u_dequeue.stage2_popped$*/D}
   }
   {underflow flag} 0 {
@@ -39,7 +39,7 @@ set groups {
 proc worst_through {kind name} {
   if {$kind eq "via"} {
     # the A1 select joins stage2_slot's input, which A0's net does not reach
-    return [slack_of_unread $name {u_queue_manager.u_dequeue.stage2_slot*/D}]
+    return [slack_of_unread $name {u_queue_manager.u_dequeue.stage2_slot*/D u_queue_manager.u_dequeue.descriptor_read_slot*/D}]
   }
   if {$kind eq "through"} {
     set objects [get_nets -quiet $name]

@@ -107,15 +107,3 @@ extra_rules = false
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and window entry is one 32-bit word, and the interface ignores address bits 1 and 0"
-
-# as for A0, the register-by-register comparison cannot pair or decide these
-# registers, and the equivalence check proves the whole routed netlist equal to
-# the patched RTL with registers unpaired
-
-[[retimed]]
-registers = ["u_queue_manager.u_allocator.*", "u_queue_manager.u_admission.*", "u_replicator.*", "u_queue_manager.u_dequeue.*"]
-reason = "registers that the comparison by name cannot pair or decide; the equivalence check proves the routed netlist equal to the patched RTL with registers unpaired"
-
-[[retimed]]
-registers = ["u_queue_manager.state_bytes*", "u_queue_manager.credit"]
-reason = "undecided within the comparison's budget; covered by the same equivalence proof"
