@@ -73,14 +73,8 @@ set gate [take_spare sg13g2_and2_1 [list [driver_of $match]]]
 attach $gate A $match
 attach $gate B $filled
 set bypass [output_net $gate a1_bypass_head]
-# synthesis names a register that drives a module output straight after that
-# output, so stage2_slot may stand as descriptor_read_slot
-set slot_register u_queue_manager.u_dequeue.stage2_slot
-if {[catch {register "$slot_register\[0\]"}]} {
-  set slot_register u_queue_manager.u_dequeue.descriptor_read_slot
-}
 for {set bit 0} {$bit < 11} {incr bit} {
-  set flop [register "$slot_register\[$bit\]"]
+  set flop [register "u_queue_manager.u_dequeue.stage2_slot\[$bit\]"]
   set slot [pin_net [register "u_queue_manager.u_admission.handoff_slot\[$bit\]"] Q]
   set head [pin_net $flop D]
   attach $flop D [spare_gate sg13g2_mux2_1 [list S $bypass A0 $head A1 $slot] a1_stage2_slot_next_$bit \

@@ -33,12 +33,39 @@ proc kept_net {name} {
 }
 
 # a register by its RTL name, which the netlist extends with a cell suffix
+# synthesis names a register that drives a module output straight after that
+# output, so a register missing by its RTL name is looked up in the
+# synthesis register record (RTL name, fate, instance)
+proc recorded_instance {name} {
+  if {![info exists ::env(REGISTER_RECORD)]} {
+    return {}
+  }
+  set file [open $::env(REGISTER_RECORD) r]
+  set instance {}
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq $name && [lindex $fields 1] eq "kept"} {
+      set instance [lindex $fields 2]
+    }
+  }
+  close $file
+  return $instance
+}
+
 proc register {name} {
   set found {}
   foreach inst [$::block getInsts] {
     set full [string map {\\ {}} [$inst getName]]
     if {$full eq $name || [string equal -length [expr {[string length $name] + 1}] $full "$name\$"]} {
       lappend found $inst
+    }
+  }
+  if {$found eq {}} {
+    set instance [recorded_instance $name]
+    foreach inst [$::block getInsts] {
+      if {$instance ne {} && [string map {\\ {}} [$inst getName]] eq $instance} {
+        lappend found $inst
+      }
     }
   }
   if {[llength $found] != 1} {

@@ -609,7 +609,7 @@ foreach inst $spare_flops {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
-repair_timing -setup -setup_margin $place_setup_margin
+repair_setup $place_setup_margin
 foreach inst $spare_flops {
   $inst setDoNotTouch 0
 }
@@ -671,6 +671,14 @@ join_channel_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# the spares stay where the lattice put them, since later legalization moved
+# clusters up to 190 um along the channels
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # timing and congestion
 estimate_parasitics -placement

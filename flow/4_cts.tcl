@@ -97,7 +97,7 @@ foreach pin {rst_n axi_rst_n} {
 detailed_placement
 set_timing_context 1
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_channel_groups
 detailed_placement

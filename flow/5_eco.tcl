@@ -64,7 +64,7 @@ puts "eco: $diodes diodes beside macro address pins"
 global_connect
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 join_channel_groups
 detailed_placement

@@ -15,7 +15,7 @@ report_corner_timing $report_dir/5_route_global
 
 # repair on global routes
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_channel_groups
 detailed_placement

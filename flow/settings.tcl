@@ -246,6 +246,37 @@ proc extract_corners {spef_dir} {
   }
 }
 
+# the registers at the ends of the AD decision and DQ head paths, which the
+# A1 gates lengthen, are repaired with 0.5 ns more setup uncertainty than the
+# functional constraints' 0.23 ns, so that A1 finds that time in hand
+set a1_reserve 0.5
+set setup_uncertainty 0.23
+set a1_reserve_registers {
+  u_queue_manager.u_admission.enqueue_admit
+  u_queue_manager.u_admission.enqueue_was_empty
+  u_queue_manager.u_admission.event_valid
+  u_queue_manager.u_dequeue.stage2_slot
+  u_queue_manager.u_dequeue.descriptor_read_slot
+}
+
+proc a1_reserve_pins {} {
+  set pins {}
+  foreach register $::a1_reserve_registers {
+    lappend pins {*}[get_pins -quiet "$register*/CLK"]
+  }
+  if {$pins eq {}} {
+    error "repair: no register of the A1 reserve found"
+  }
+  return $pins
+}
+
+proc repair_setup {margin} {
+  set pins [a1_reserve_pins]
+  set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::a1_reserve}] $pins
+  repair_timing -setup -setup_margin $margin
+  set_clock_uncertainty -setup $::setup_uncertainty $pins
+}
+
 proc report_corner_timing {prefix} {
   set summary {}
   foreach corner $::corners {

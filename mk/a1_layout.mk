@@ -9,7 +9,7 @@ ECO_SCRIPTS = eco/a1_event_bypass.tcl eco/a1_underflow.tcl
 
 A1_LAYOUT = $(A1_DIR)/6_final.odb $(A1_DIR)/final/final.def $(A1_DIR)/final/final.v $(A1_DIR)/final/final.gds
 A0_LAYOUT = $(A0_DIR)/6_final.odb $(A0_DIR)/final/final.def $(A0_DIR)/final/final.v $(A0_DIR)/final/final.gds
-A1_LAYOUT_INPUTS = $(A0_LAYOUT) $(ECO_SCRIPTS) eco/a1_spares.tcl flow/6_final.tcl $(FLOW_COMMON) \
+A1_LAYOUT_INPUTS = $(A0_LAYOUT) $(A0_DIR)/synth/registers.tsv $(ECO_SCRIPTS) eco/a1_spares.tcl flow/6_final.tcl $(FLOW_COMMON) \
   $(SDC_FUNC) mk/a1_layout.mk tools/tools.mk
 
 # A1 keeps its own copy of the A0 layout that it starts from, since the A0
@@ -23,7 +23,8 @@ A1_LAYOUT_RECIPE = \
     $(A1_DIR)/xor.log $(A1_DIR)/equiv && \
   mkdir -p $(A1_START) && \
   cp $(A0_LAYOUT) $(A1_START)/ && cp -r $(A0_DIR)/synth/stages $(A1_START)/stages && \
-  export BUILD_DIR=$(A1_DIR) ECO_IN=$(A1_START)/6_final.odb ECO_OUT=$(A1_DIR)/5_event.odb && \
+  cp $(A0_DIR)/synth/registers.tsv $(A1_START)/ && \
+  export BUILD_DIR=$(A1_DIR) REGISTER_RECORD=$(A1_START)/registers.tsv ECO_IN=$(A1_START)/6_final.odb ECO_OUT=$(A1_DIR)/5_event.odb && \
   $(call layout_recipe,eco/a1_event_bypass.tcl) && \
   export ECO_IN=$(A1_DIR)/5_event.odb ECO_OUT=$(A1_DIR)/5_eco.odb && \
   $(call layout_recipe,eco/a1_underflow.tcl) && \

@@ -27,7 +27,7 @@ set groups {
   {DQ head select} 1 {
     via u_queue_manager.u_dequeue.handoff_match
     to {u_queue_manager.u_dequeue.stage2_slot*/D u_queue_manager.u_dequeue.descriptor_read_slot*/D}
-    to {u_queue_manager.u_dequeue.stage2_popped$*/D}
+    to {u_queue_manager.u_dequeue.stage2_popped$*/D u_queue_manager.u_dequeue.descriptor_read_valid$*/D}
   }
   {underflow flag} 0 {
     through u_queue_manager.u_copy_count.count_read_zero
