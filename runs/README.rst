@@ -1,7 +1,7 @@
 Runs
 ====
 
-``runs.csv`` holds one row for each run that decided something. Setup figures are the slow corner (1.08 V, 125 C) in functional mode with 5% derates, hold the worse of slow and fast. Runs r01 to r05 and r09 give the flow's own timing; r06 to r08 give sign-off's, on its own extraction. Overflow is the global router's total overflow in tracks. Cell area counts standard cells without macros and without spares.
+``runs.csv`` holds one row for each run that decided something. Setup figures are the slow corner (1.08 V, 125 C) in functional mode with 5% derates, hold the worse of slow and fast. Runs r01 to r05 and r09 give the flow's own timing; r06 to r08 and r11 give sign-off's, on its own extraction. Overflow is the global router's total overflow in tracks. Cell area counts standard cells without macros and without spares.
 
 Each record below gives the cause, the fix and the figures before and after.
 
@@ -15,9 +15,10 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r08_signoff_eco.rst``: sign-off with the routed repair's margins; the figures of the README.
 - ``r09_spares.rst``: the spare clusters laid out from the reach, against the square grid.
 - ``r10_flow_correlation.rst``: the flow timed at sign-off's extraction, its correlation with sign-off, and the clock-gate enables.
+- ``r11_signoff_pass.rst``: the first sign-off that passes, on the layout of commit 4f06c96; the figures of the README.
 - ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
 
-``signoff.csv`` is written by ``signoff run --record`` (run r08) and is committed as that command wrote it. ``r08_final.png`` is the routed layout of run r08, drawn by ``flow/picture.tcl``.
+``signoff.csv`` is written by ``signoff run --record`` (run r11) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``.
 
 Failing runs of the project's own layout checks
 -----------------------------------------------

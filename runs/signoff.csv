@@ -6,16 +6,16 @@ iowa_mqm,bench_one_bank_copies_per_cycle,1
 iowa_mqm,bench_one_bank_mixed_per_cycle,0.9993
 iowa_mqm,bench_one_bank_two_copy_per_cycle,0.9162
 iowa_mqm,bench_refill_enqueued_per_cycle,1
-iowa_mqm,cell_area_um2,1.8156e+06
+iowa_mqm,cell_area_um2,1.81822e+06
 iowa_mqm,core_area_um2,5.84163e+06
 iowa_mqm,die_area_um2,5.95408e+06
 iowa_mqm,excepted_endpoints,8
 iowa_mqm,exceptions,6
-iowa_mqm,hold_slack_ns,0.035628
+iowa_mqm,hold_slack_ns,0.039604
 iowa_mqm,max_delays_ns,7.8
 iowa_mqm,period_ns,7.8125
-iowa_mqm,power_mw,52.4309
-iowa_mqm,setup_slack_ns,-0.267307
-iowa_mqm,synth_cells,87086
-iowa_mqm,timed_endpoints,72238
-iowa_mqm,wire_length_um,9.68175e+06
+iowa_mqm,power_mw,53.0118
+iowa_mqm,setup_slack_ns,0.056625
+iowa_mqm,synth_cells,87424
+iowa_mqm,timed_endpoints,72722
+iowa_mqm,wire_length_um,9.7021e+06

@@ -2,52 +2,54 @@
 
 IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle from the buffer manager, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against one of eight threshold profiles, links admitted copies into its egress queues, and answers the egress scheduler's dequeue requests in exactly five cycles. A stored packet's handle goes back to the buffer manager once its last copy has left. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. Revision A0 is the base layout, and A1 will be a metal-only respin of it.
 
-![Routed layout, run r08](runs/r08_final.png)
+![Routed layout, run r11](runs/r11_final.png)
 
-The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan), `model.rst` (the protocol models) and `design_review.rst`.
+The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R21) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`.
 
 ## Status
 
-The level is routed to GDS at full size on the frozen outline and has had whole sign-off runs in both modes. It is not signed off: the last run (r08 in `runs/`, on the layout of commit ea09569) ends in SIGNOFF FAIL on setup at the slow corner and on three electrical items, and each miss stands in `signoff/pending` with its figure. RTL freeze is declared: the RTL is as of commit 1a9e79e, and later RTL changes need a reason from a report, a review or a failing test. The outline is frozen at a core of 3,419.04 x 1,708.56 um and a die of 3,439.20 x 1,731.24 um (5.954 mm2). The figures below come from run r08 and from CI's build of commit ea09569, which is the same layout, unless another run is named.
+Revision A0 is signed off. Run r11 (layout of commit 4f06c96, `signoff run signoff/iowa_mqm.toml --record`) ends in SIGNOFF PASS with 29 checks passed, no `[[retimed]]` entry and nothing of A0's sign-off in `signoff/pending`. The same commit passed `.ci/run` on a clean clone in 808 s. RTL freeze holds with two changes since, each for a report of its own (`doc/plan.rst`, RTL freeze). The outline is frozen at a core of 3,419.04 x 1,708.56 um and a die of 3,439.20 x 1,731.24 um. Figures below are sign-off's, from run r11, unless another run is named.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | A0 measured (r11) | A1 |
 |---|---|---|---|
-| Core clock, slow corner, setup uncertainty 0.23 ns | 7.8125 ns | -0.267 ns at sign-off (30 endpoints); +0.143 ns in the flow's own extraction | r08 |
-| Hold, uncertainty 50 ps, slow and fast | met | +0.038 ns func, +0.036 ns shift (fast corner) | r08 |
-| Throughput | 1 copy enqueued and 1 descriptor dequeued a cycle | 1.0 and 1.0 (bench run workload) | r08 |
-| Instances | about 105,000 | 104,231 placed, 113,459 routed without fillers, 87,086 synthesized | r08 |
-| SRAMs | 18 | 18 | r08 |
-| Utilization with spares | 62% | 62.3% routed | r08 |
-| Outline | 2:1 rectangle, frozen at RTL freeze | core 3,419.04 x 1,708.56 um (2.001), frozen | r08 |
-| Spare cells | about 2% of cell area, 200 um reach | 2.89% of cell area in 157 clusters, farthest cell 165.2 um | r08 |
-| Pins | data on the south edge in order, AXI4-Lite, clocks, resets and scan on the west | 157 south, 152 west, in order | r08 |
-| Signal layers | Metal1 to Metal5 | routing passes, no router violation | r08 |
-| Static IR drop | 3% per rail | 0.28% (3.36 mV) | r08 |
-| Port budgets, AXI4-Lite, scan shift | as locked | constrained, sdc and exceptions pass | r08 |
-| DRC and LVS | clean | both pass (the kit's main rules; extra rules and density not run) | r08 |
-| Clock slew | 150 ps | 148.8 ps | r08 |
-| Coverage | 90% of lines and branches | 98.8% and 98.2% | r08 |
-| Mutants | the locked bars | 29 of 30 and 19 of 20 | r08 |
-| A1 reserve on the DQ head and AD decision paths | 0.5 ns | not measured | |
+| Core clock, slow corner, setup uncertainty 0.23 ns | 7.8125 ns | +0.057 ns setup | -1.451 ns in the flow's extraction at the underflow flag (commit 4f06c96); sign-off not finished |
+| Hold, uncertainty 50 ps | met at every corner | +0.040 ns | +0.055 ns in the flow's extraction (first A1 build) |
+| Throughput | 1 copy enqueued and 1 descriptor dequeued a cycle | 1.0 and 1.0 | bench passes every run under the A1 rules |
+| Instances | about 105,000 | 113,051 routed without fillers, 87,424 synthesized | no instance added or moved |
+| SRAMs | 18 | 18 | 18 |
+| Outline | 2:1 rectangle, frozen | die 5,954,081 um2 (the locked goal) | A0's, kept by `[frozen]` |
+| Spare cells | about 2% of cell area, 200 um reach | 2.06% in 113 clusters, farthest cell 134.8 um | 22 gates a change |
+| Static IR drop | 3% per rail | 0.26% VDD (3.09 mV), 0.16% VSS | not run |
+| Clock slew | 150 ps | 94.6 ps at typical | not run |
+| DRC, LVS, antenna | clean | pass (the kit's main rules; extra rules and density not run) | GDS XOR: nothing changed outside Metal1 to TopMetal2 |
+| Port budgets, AXI4-Lite, scan shift | as locked | sdc, constrained, exceptions and electrical pass, a buffer at every port | A0's pins and budgets (view check) |
+| Coverage | 90% lines and branches | 98.9% and 98.2% | 98.9% lines (one run at an earlier base) |
+| Mutants | the locked bars | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 (default draw) |
+| Power | reported | 53.0 mW | not run |
+| A1 reserve on the AD decision and DQ head paths | 0.5 ns | 0.928 and 0.974 ns (`make a1-reserve`) | |
 
-Closed: the specification, interface and models, the RTL and testbench at full size (12 runs pass), synthesis, the floorplan, grid, scan (16 chains), spares, placement, clock trees, routing, the routed repair stage, GDS, and in sign-off the bench, coverage, mutants, gate simulation on both netlists, equivalence, structure, crossings, grid, drop, power, routing, antenna, DRC, LVS, clocks and port budgets. eqcheck proves the routed netlist equal to the RTL in CI.
+Closed: the specification and models, the RTL and testbench, synthesis, floorplan, grid, scan, spares, placement, clock trees, routing, the routed repair, GDS and A0's whole sign-off; the flow's correlation with sign-off (run r10: the flow reads sign-off's worst 100 endpoints at most 0.013 ns kinder in setup and 0.014 ns in hold on the layout of commit b6f730d); the hand-off views of A0 with their check; the A1 patches with their bench runs; the A1 scripts (22 spare gates for each change, no cell moved or added, GDS XOR clean, the routed A1 netlist proved equal to the patched RTL).
 
-Open, each in `signoff/pending`:
-- Setup at the slow corner misses by 0.267 ns on 30 endpoints, from admission's queue number to the per-queue clock gates. The flow's extraction reads these paths as met, since sign-off takes the kit's nominal extraction capacitance times 1.12 at the slow corner. The flow must time with that factor.
-- One group-table input pin is 0.04 ns over its slew limit, and 159 ports lost their port buffers in the routed repair.
-- Placement alone misses by 0.352 ns before the clock-tree stage's repair.
-- The A1 respin is not started, and the 0.5 ns reserve on the A1 paths is not measured.
-- Registers of the allocator, admission, replicator and dequeue units are listed under `[[retimed]]`, since sign-off's comparison by name cannot pair or decide them. The equivalence proof and the gate-level runs cover them.
+Open, each in `signoff/pending` where sign-off judges it:
+- A1 misses setup in the flow's own extraction by 1.451 ns at the underflow flag's spare flop. `count_read_zero` arrives at about 7.6 ns beside the copy-count columns and the flag's clear comes from the register file at the other end of the core, so no spare flop sits within reach of both. A1's whole sign-off has not finished, and release 1.0 is not made. The A1 reserve report took its underflow estimate against the error flags' required time, which does not show this.
+- `make signoff` was not run as one command. A0's sign-off (r11), CI and the A1 build, XOR and equivalence were run separately on commit 4f06c96.
+- Placement alone reads -0.048 ns at the slow corner before the clock-tree stage's repair (a stage gate of the flow, listed in `signoff/pending`).
+- The spread of clk's registers is 0.379 ns at slow, against the tree's own 0.15 ns aim (0.593 ns before the fixes of finding R19); the free branches into the channels go through weak buffers in a zigzag across the channel. The specification sets no limit, and sign-off's clock check passes.
+- Mutants: one survivor in each set (allocator `list_busy` without its reset, bank 3's `read_here` stuck at 1), listed with reasons in the testbench; a second draw on A1 left three more in A0 logic that have no new test.
+- Not run: DRC's extra rules and density, A1's power and drop, timing across a hierarchy with the views.
 
-The project's own checks, on the layout of commit ea09569 (the four-state check on the RTL):
+The project's own checks (layout of commit 4f06c96 unless named):
 
 | Check | Command | Result |
 |---|---|---|
-| scan shift through every chain, in the simulator | `make scan` | 16 chains, 13,977 scan flops, pass |
+| scan shift through every chain, in the simulator | `make scan` | pass in CI on its own build of the same commit |
 | no control output unknown after reset, four-state | `make xcheck` | pass |
-| clock skew and insertion delay at every corner | `make clock-tree` | clk 2.23 ns mean at slow (skew 0.43 ns), axi_clk 0.08 ns after it; reported, the specification sets no limit |
+| clock skew and insertion delay at every corner | `make clock-tree` | clk 2.44 ns mean at slow, spread 0.379 ns; axi_clk 0.037 ns ahead of it; reported, no limit set |
 | spare share, mix, reach, clock leaves and chains | `make spares` | pass |
-| outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass |
+| outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass in CI |
+| slack of the paths that A1 lengthens | `make a1-reserve` | 0.928 and 0.974 ns, pass |
+| hand-off views against the layout and the budgets | `make check-views` | pass on the layout of commit 48bc046 and the first A1 build |
+| A1 GDS against A0 | `make a1-xor` | no change outside Metal1 to TopMetal2 |
 
 Each was seen to fail on a bad input (`tools/README.rst` and `runs/README.rst` give those runs). The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -57,12 +59,15 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks (about 17 minutes on 8 threads) |
+| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks (808 s on 8 threads at commit 4f06c96) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
-| `make views` | hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, SDC, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
+| `make a1-rtl`, `sim-a1`, `bench-a1` | the A1 patches in `eco/` applied to a copy of the sources, and its bench runs |
+| `make a1`, `a1-signoff` | the two A1 scripts on the routed A0 layout, the GDS XOR, the equivalence of the A1 netlist with the patched RTL, and A1's sign-off |
+| `make a1-reserve` | slack of the paths that A1 lengthens, at sign-off's extraction |
 | `make scan`, `clock-tree`, `spares` | the project's own checks of a layout |
 | `make model` | the protocol models, outside CI |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks, outside CI |
+| `make signoff` | A0 and A1 from a clean build: GDS, views, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record) |
 
 CI runs `.ci/run`, which calls `make check`.
