@@ -3,7 +3,7 @@ IOWA-MQM integration
 
 IOWA-MQM is placed in the chip as one hard block, ``iowa_mqm``, in IHP SG13G2. Its die is 3,439.20 × 1,731.24 um (5.954 mm2) with 18 SRAM macros inside, its data pins are on the south edge and its register port, clocks, resets and scan pins on the west edge. The chip connects its supplies on TopMetal2 and routes nothing across it. Revision A0 is the base layout and revision A1 a metal-only respin with the same outline and pins.
 
-Figures come from sign-off run r08 and from the views made of that run's layout, which runs/README.rst records under Hand-off views (the r08 views). Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
+A0 is signed off by run r11 (layout of commit 4f06c96). Figures that name run r11 come from it. The others come from sign-off run r08 and from the views made of that run's layout, which runs/README.rst records under Hand-off views (the r08 views), and are to be read again from the r11 views. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
 
 Clocks
 ------
@@ -162,7 +162,7 @@ Every port is registered at the block boundary. The budget inside the block is t
 
 The margins are the budget less the slow model's arc (setup at an input, clock to output at an output, at zero input slew and with the 10 fF load) counted from the mean register arrival, as ``make check-views`` reads them in the r08 views. ``s_axi_awaddr`` and ``s_axi_araddr`` bits 1 and 0 reach nothing, because every register is one word. The reset pins have no budget at the chip. Inside the block each reset pin's wire to its first synchronizer stage is bounded to 7.8 ns. In the shift mode every port has 20 ns outside a 40 ns period, and ``scan_en`` and ``test_mode`` are held at 1.
 
-Port buffers were taken out by the routed repair on 159 ports (run r08), so some inputs load the chip's drivers heavily. The slow model gives 70 of the 170 inputs more than 0.05 pF, up to 0.195 pF on ``enq_data[56]``, and outputs may drive from 0.15 pF to 0.6 pF by the model's limits (r08 views, estimates).
+Every switching port has a buffer beside its pin that no repair may remove (run r11, sign-off's port-buffer check), so each input loads the chip's driver with one ``sg13g2_buf_4`` input and a short wire. The r08 views, made before these buffers, gave up to 0.195 pF on some inputs (estimates); those figures are replaced by the r11 views.
 
 Pins
 ----
@@ -199,7 +199,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``, on TopMetal2. Each is a set of straps 2.2 um wide that run east to west across the core from x = 10.08 um to 3,429.12 um at a pitch of 75.6 um, 22 straps of ``VDD`` and 23 of ``VSS``, interleaved. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside. The chip's grid must reach the straps on TopMetal2. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 
-At the bench workload the block draws 52.4 mW at the typical corner, and the static drop from its pins on the worse rail is 0.28% of the supply, 3.36 mV (run r08). The specification allows 3% on each rail measured from the block's pins, so the block takes about a tenth of that limit. The chip's own drop from its pads to the block's pins comes on top and is budgeted by the chip.
+At the bench workload the block draws 53.0 mW at the typical corner, and the static drop from its pins on the worse rail is 0.26% of the supply, 3.09 mV on VDD and 1.94 mV on VSS (run r11). The specification allows 3% on each rail measured from the block's pins, so the block takes about a tenth of that limit. The chip's own drop from its pads to the block's pins comes on top and is budgeted by the chip.
 
 Scan
 ----
@@ -317,5 +317,5 @@ Known limits
 
 - When every live handle sits in one copy-count bank, that bank's write port carries one write for each departure and one for each close, and packets of m copies flow at m / (m + 1) copies a cycle (2/3 for two copies). Writes that merge raise the rate. The bench measured 0.916 copies a cycle for two-copy packets and 0.999 for mixed traffic in one bank (run r08). Handles spread over the banks flow at one copy a cycle.
 - The scheduler must not name one queue in two consecutive cycles. Such a request is answered as empty and leaves the queue unchanged.
-- A0 is not signed off. Setup at the slow corner misses by 0.267 ns on 30 endpoints inside the block, one group-table input is 0.04 ns over its slew limit, and 159 ports meet logic with no buffer between (run r08). The setup and slew misses lie inside the block, away from the port paths.
+- A0 is signed off (run r11). A1 is not: its flow reads a setup miss of 1.451 ns at the underflow flag inside the block, and its whole sign-off has not finished.
 - The GDS also holds the kit's unused standard cells as top cells of their own. A merge takes ``iowa_mqm`` as the block's top.
