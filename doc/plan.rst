@@ -792,7 +792,7 @@ The SRAM wrappers then gave each BIST input its functional twin's net in place o
 Measured results
 ~~~~~~~~~~~~~~~~
 
-The figures below come from run r08 (the layout of commit ea09569) unless named. The first synthesis counted about 470 cells a queue, and 144 queues, one service queue for each port, brought the placed instances nearest 105,000. Timing figures are sign-off's, on its own extraction.
+The figures below come from run r11 (the layout of commit 4f06c96, the first that sign-off passes) unless named. The first synthesis counted about 470 cells a queue, and 144 queues, one service queue for each port, brought the placed instances nearest 105,000. Timing figures are sign-off's, on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -803,25 +803,25 @@ The figures below come from run r08 (the layout of commit ea09569) unless named.
      - Measured
    * - instances
      - about 105,000
-     - 104,231 placed, 113,459 routed without fillers, 87,086 synthesized
+     - 113,051 routed without fillers, 87,424 synthesized
    * - outline and utilization
      - 2:1 at 62% with spares
-     - core 3,419.04 × 1,708.56 um, 62.3% routed
+     - core 3,419.04 × 1,708.56 um, frozen
    * - worst setup slack, func, slow
      - ≥ 0
-     - -0.267 ns (30 endpoints, into the per-queue clock gates)
+     - +0.057 ns (run r08: -0.267 ns, into the per-queue clock gates)
    * - worst hold slack, fast
      - ≥ 0
-     - +0.038 ns func, +0.036 ns shift
+     - +0.040 ns
    * - slack on the DQ head and AD decision paths
      - ≥ 0.5 ns
-     - not yet measured
+     - 0.974 ns and 0.928 ns (``make a1-reserve``)
    * - static IR drop, each rail
      - ≤ 3%
-     - 0.28%
+     - 0.26% VDD, 0.16% VSS
    * - enqueued and dequeued per cycle
      - 1.0
      - 1.0 and 1.0 (bench run workload)
    * - spare clusters
      - about 2% of the cells, every free point within 200 um
-     - 113 clusters, 2.06% routed, farthest free point 182.0 um (run r09)
+     - 113 clusters, 2.06% routed, farthest cell 134.8 um; farthest free point 182.0 um in run r09, before the spares were fixed in place
