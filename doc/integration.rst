@@ -291,7 +291,9 @@ Checks on the views
 
    * - Check
      - Result
-   * - ``make check-views``
+   * - ``make check-views`` on the r11 views (commit 4f06c96)
+     - pass: 311 LEF pins and the pin order, 113,051 instances with supplies, the ports of the three models, 271 port budgets, the slow arcs within them from the mean register clock (least input margin 0.610 ns at ``free_ready``, least output margin 1.198 ns at ``deq_rsp_data[24]``), every one of 108,517 connected nets in each SPEF with its factor, and the GDS top cell
+   * - ``make check-views`` on the r08 views
      - pass: 311 LEF pins on the DEF's layers, places and directions, the pin order, 113,477 instances in both netlists, the ports of each model, 271 port budgets of the plan against the constraints, the slow arcs within their budgets, every one of 107,517 connected nets in each SPEF with its corner's factor, and the GDS top cell
    * - SPEF against sign-off's own
      - each corner's file equals the parasitics that sign-off extracted from the same DEF, except for its date line

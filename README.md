@@ -48,7 +48,7 @@ The project's own checks (layout of commit 4f06c96 unless named):
 | spare share, mix, reach, clock leaves and chains | `make spares` | pass |
 | outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass in CI |
 | slack of the paths that A1 lengthens | `make a1-reserve` | 0.928 and 0.974 ns, pass |
-| hand-off views against the layout and the budgets | `make check-views` | pass on the layout of commit 48bc046 and the first A1 build |
+| hand-off views against the layout and the budgets | `make check-views` | pass (least input margin 0.610 ns, least output margin 1.198 ns); A1: pass on its first build |
 | A1 GDS against A0 | `make a1-xor` | no change outside Metal1 to TopMetal2 |
 
 Each was seen to fail on a bad input (`tools/README.rst` and `runs/README.rst` give those runs). The design is one flat level, so flat timing across a hierarchy does not apply.
