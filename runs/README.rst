@@ -16,6 +16,7 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r09_spares.rst``: the spare clusters laid out from the reach, against the square grid.
 - ``r10_flow_correlation.rst``: the flow timed at sign-off's extraction, its correlation with sign-off, and the clock-gate enables.
 - ``r11_signoff_pass.rst``: the first sign-off that passes, on the layout of commit 4f06c96; the figures of the README.
+- ``r12_a1_signoff.rst``: the sign-off of A1 built on the layout of run r11.
 - ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
 
 ``signoff.csv`` is written by ``signoff run --record`` (run r11) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``.

@@ -12,26 +12,26 @@ Revision A0 is signed off. Run r11 (layout of commit 4f06c96, `signoff run signo
 
 | Target | Specification | A0 measured (r11) | A1 |
 |---|---|---|---|
-| Core clock, slow corner, setup uncertainty 0.23 ns | 7.8125 ns | +0.057 ns setup | -1.451 ns in the flow's extraction at the underflow flag (commit 4f06c96); sign-off not finished |
-| Hold, uncertainty 50 ps | met at every corner | +0.040 ns | +0.055 ns in the flow's extraction (first A1 build) |
+| Core clock, slow corner, setup uncertainty 0.23 ns | 7.8125 ns | +0.057 ns setup | -1.480 ns on 2 endpoints at the underflow flag (sign-off run r12) |
+| Hold, uncertainty 50 ps | met at every corner | +0.040 ns | met (r12) |
 | Throughput | 1 copy enqueued and 1 descriptor dequeued a cycle | 1.0 and 1.0 | bench passes every run under the A1 rules |
 | Instances | about 105,000 | 113,051 routed without fillers, 87,424 synthesized | no instance added or moved |
 | SRAMs | 18 | 18 | 18 |
 | Outline | 2:1 rectangle, frozen | die 5,954,081 um2 (the locked goal) | A0's, kept by `[frozen]` |
 | Spare cells | about 2% of cell area, 200 um reach | 2.06% in 113 clusters, farthest cell 134.8 um | 22 gates a change |
-| Static IR drop | 3% per rail | 0.26% VDD (3.09 mV), 0.16% VSS | not run |
-| Clock slew | 150 ps | 94.6 ps at typical | not run |
-| DRC, LVS, antenna | clean | pass (the kit's main rules; extra rules and density not run) | GDS XOR: nothing changed outside Metal1 to TopMetal2 |
+| Static IR drop | 3% per rail | 0.26% VDD (3.09 mV), 0.16% VSS | pass (r12) |
+| Clock slew | 150 ps | 94.6 ps at typical | pass (r12) |
+| DRC, LVS, antenna | clean | pass (the kit's main rules; extra rules and density not run) | pass (r12); GDS XOR: nothing changed outside Metal1 to TopMetal2; frozen check: no cell added, removed, resized or moved |
 | Port budgets, AXI4-Lite, scan shift | as locked | sdc, constrained, exceptions and electrical pass, a buffer at every port | A0's pins and budgets (view check) |
 | Coverage | 90% lines and branches | 98.9% and 98.2% | 98.9% lines (one run at an earlier base) |
 | Mutants | the locked bars | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 (default draw) |
-| Power | reported | 53.0 mW | not run |
+| Power | reported | 53.0 mW | pass (r12) |
 | A1 reserve on the AD decision and DQ head paths | 0.5 ns | 0.928 and 0.974 ns (`make a1-reserve`) | |
 
 Closed: the specification and models, the RTL and testbench, synthesis, floorplan, grid, scan, spares, placement, clock trees, routing, the routed repair, GDS and A0's whole sign-off; the flow's correlation with sign-off (run r10: the flow reads sign-off's worst 100 endpoints at most 0.013 ns kinder in setup and 0.014 ns in hold on the layout of commit b6f730d); the hand-off views of A0 with their check; the A1 patches with their bench runs; the A1 scripts (22 spare gates for each change, no cell moved or added, GDS XOR clean, the routed A1 netlist proved equal to the patched RTL).
 
 Open, each in `signoff/pending` where sign-off judges it:
-- A1 misses setup in the flow's own extraction by 1.451 ns at the underflow flag's spare flop. `count_read_zero` arrives at about 7.6 ns beside the copy-count columns and the flag's clear comes from the register file at the other end of the core, so no spare flop sits within reach of both. A1's whole sign-off has not finished, and release 1.0 is not made. The A1 reserve report took its underflow estimate against the error flags' required time, which does not show this.
+- A1 is not signed off. Run r12 (`make a1-signoff` on the layout of commit 4f06c96 with both scripts) ends in SIGNOFF FAIL with 28 checks passed: setup misses by 1.480 ns on 2 endpoints into the underflow flag's spare flop, and 14 slew, load and fanout items fail on the nets that the underflow script routes across the core. `count_read_zero` arrives at about 7.6 ns beside the copy-count columns and the flag's clear comes from the register file at the other end, so no single spare flop sits within reach of both. The A1 reserve report took its underflow estimate against the error flags' required time, which does not show this. Release 1.0 is not made.
 - `make signoff` was not run as one command. A0's sign-off (r11), CI and the A1 build, XOR and equivalence were run separately on commit 4f06c96.
 - Placement alone reads -0.048 ns at the slow corner before the clock-tree stage's repair (a stage gate of the flow, listed in `signoff/pending`).
 - The spread of clk's registers is 0.379 ns at slow, against the tree's own 0.15 ns aim (0.593 ns before the fixes of finding R19); the free branches into the channels go through weak buffers in a zigzag across the channel. The specification sets no limit, and sign-off's clock check passes.
