@@ -108,4 +108,5 @@ SIM_RECIPE = \
   mkdir -p $(SIM_DIR) && \
   poppy sim --threads $(THREADS) -nospecify -I tb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
     --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_DIR)/sim.log 2>&1; \
-  status=$$?; tail -n 5 $(SIM_DIR)/sim.log; exit $$status
+  status=$$?; tail -n 5 $(SIM_DIR)/sim.log; \
+  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/sim.log
