@@ -1,7 +1,7 @@
 IOWA-MQM design review record
 =============================
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (areas and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then corrected. Findings R1 to R10 come from that review. Findings R11 to R15 come from a later reading of the corrected plan, and the IOWA-MQM specification fixes them as its design decisions 1 to 5. Findings from R16 on come from sign-off runs of the layout, and each names its run.
+The plan was reviewed before any design work, apart from its writing and with only the requirements and the plan as input. Concrete cases were worked through it step by step (areas and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), its budgets were recomputed, and only faults that a failing case could show were reported. The plan was then corrected. Findings R1 to R10 come from that review. Findings R11 to R15 come from a later reading of the corrected plan, and the IOWA-MQM specification fixes them as its design decisions 1 to 5. Findings from R16 on come from sign-off runs of the layout, and each names its run.
 
 No finding was set aside. The review did not cover the register map, the timing of the scan shift mode or the A1 patch scripts in detail, because the plan left those to the design. Later work that changes the architecture is reviewed the same way and added here.
 
@@ -121,4 +121,8 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
      - minor
      - Each BIST input shares its functional twin's net in the SRAM wrappers (BIST_EN stays low, so the macro ignores it), which takes about 1,000 tie cells out.
      - router violation reports; sign-off's electrical check at the fast corner
-
+   * - R22
+     - Run r12: A1's underflow flag misses setup by 1.480 ns, and its nets break the slew, load and fanout limits. ``count_read_zero`` arrives late beside the copy-count columns at the east end of the core and the flag's clear and read belong to the register file at the west end, about 4 mm away, so one of them crossed the core in one cycle through single spare gates. The event bypass also loaded ``admit`` and ``bypass_head`` past the fanout limit of 8.
+     - major
+     - The A1 patch registers the zero read twice on its way (``underflow_seen`` beside the copy counts, ``underflow`` halfway), and the flag sits in the register file, so each half of the way has a cycle of its own through spare inverters. The flag reads 1 two cycles later, as the A1 interface states. The event bypass drives its new loads from local spare inverters and two and gates.
+     - errors and hazards runs with ``+a1`` (flag held at 0 and flag set by a counted departure both caught); the equivalence check of the A1 netlist; A1's sign-off run r13

@@ -690,7 +690,7 @@ A1 respin
 A1 ships alongside A0 for the scheduler's next stepping and makes two changes. Each uses at most 30 gates, all taken from spares and routed on Metal1 and above, with no instance added or moved. Each is a script on the routed A0 database, proved equivalent to the patched RTL and signed off again at the same targets. An XOR of the A0 and A1 GDS must show no change on any layer below Metal1.
 
 1. A copy enqueued to an empty queue raises its event in T, the cycle of the tail write, by loading the event register from the AD decision. A dequeue of that queue in T+1 takes its head from the hand-off register, where A0 answers empty. A copy written into an empty queue in T is then visible to a request in T or later.
-2. A sticky copy-count underflow flag in ERROR bit 2, set as decision 4 states, readable and write-one-to-clear like the other error bits. Its flop is a spare scan flop, which keeps its clock leaf and its place in its chain.
+2. A sticky copy-count underflow flag in ERROR bit 2, set as decision 4 states, readable and write-one-to-clear like the other error bits. The zero count read lies at the east end of the core and the register file at the west end, about 4 mm of wire apart, so the event passes two registers on the way (one beside the copy counts, one halfway) and the flag sits in the register file (finding R22). The three flops are spare scan flops, which keep their clock leaves and their places in their chains.
 
 A0 keeps the following for A1.
 

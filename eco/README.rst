@@ -26,14 +26,18 @@ Register or net          A0                                                     
 ==========================  =============================================================  =====
 Item                        Spare cells                                                    Gates
 ==========================  =============================================================  =====
-``event_valid`` D           the existing and of two inputs moved to ``admit`` and           0 to 1
-                            ``ad_was_empty``, or one and2
-``event_queue`` D           the eight existing ands moved to ``admit`` and ``ad_queue``,    0 to 8
-                            or eight and2 (nor2 where the inverted nets are at hand)
-``bypass_head``             one and2 of ``handoff_match`` and ``handoff_was_empty``         1
-``stage2_slot`` D           eleven mux2, select ``bypass_head``                             11
-``dequeue_allowed``         the ``~hidden`` input tied high                                 0
-total                                                                                      12 to 21
+``admit`` copies            two inverters on the earliest inverted copy of ``admit``,        2
+                            beside the event register, one for ``event_valid`` and
+                            three ``event_queue`` bits and one for the other five
+``event_valid`` D           one and2 of ``admit`` and ``ad_was_empty``                       1
+``event_queue`` D           eight mux2, each with A0 on its tie                              8
+``bypass_head``             two and2 of ``handoff_match`` and ``handoff_was_empty``, one     2
+                            for six selects and one for five, within the fanout limit
+``stage2_slot`` D           eleven mux2, select ``bypass_head``, each taken midway           11
+                            between the head read's last gate and its register bit
+``dequeue_allowed``         the ``~hidden`` input of the gate that joins                     1
+                            ``handoff_was_empty`` with the hand-off compare tied low
+total                                                                                       25
 ==========================  =============================================================  =====
 
 No flop is added. The event register (``event_valid``, ``event_queue[7:0]``) keeps its place beside AD and its reset, and now loads from AD. The hand-off register (``handoff_valid``, ``handoff_queue``, ``handoff_was_empty``, ``handoff_slot[10:0]``) feeds the head bypass, and ``stage2_slot`` takes the mux on its D input. ``enqueue_was_empty`` still feeds ``handoff_was_empty``.
@@ -45,31 +49,41 @@ Change 2: underflow flag
 
 ``ERROR`` bit 2 becomes UNDERFLOW, a sticky flag set by a departure whose copy-count read at CD is zero. The B6 match ``departure_in_record`` already keeps a departure of the open packet out of ``departure_read``, so such a departure never sets ``count_valid`` and never reaches ``count_read_zero``. The flag therefore takes ``count_read_zero`` as it is, and A1 connects nothing to ``departure_in_record``.
 
+``count_read_zero`` arrives late in its cycle beside the copy-count columns at the east end of the core, and the flag's clear and read belong to the register file at the west end, about 4 mm of wire away. A1 therefore registers the zero read beside the copy counts (``underflow_seen``), registers it again on the way (``underflow``), and lets each register's output cross half the distance in a cycle of its own, as the other error flags take their events from a register. A first form with one register crossed the whole way in one cycle through seven spare inverters, 0.7 to 1.0 ns each at the slow corner, and missed setup by 0.225 ns in the flow. The flag reads 1 two cycles later than a flag fed straight from ``count_read_zero`` would, which the specification states.
+
 ===========================  ====================================================================================
 Register or net              A1 function
 ===========================  ====================================================================================
-``underflow_flag`` D         ``count_read_zero | (underflow_flag & ~(error_write & operation_data[2]))``
-``underflow_flag`` reset     the core reset of the register file, the ``RESET_B`` net of ``error_flags``
+``underflow_seen`` D         ``count_read_zero``, in the copy-count unit
+``underflow`` D              ``underflow_seen``, in the copy-count unit
+reset of both                the copy-count unit's reset, the ``RESET_B`` tree of ``count_valid``
+``underflow_flag`` D         ``underflow | (underflow_flag & ~(error_write & operation_data[2]))``
+``underflow_flag`` reset     the core reset of the register file, the ``RESET_B`` tree of ``error_flags``
 ERROR read, bit 2            ``underflow_flag``, loaded into ``read_data[2]`` where ``read_data[1:0]`` take ``error_flags`` for a read of ``0x000C``
 ===========================  ====================================================================================
 
 ``count_read_zero`` is ``count_valid & (count_value == 0)`` in the copy-count unit, one cycle after the count read. ``error_write`` is the register file's write strobe of ``ERROR`` and ``operation_data[2]`` the register holding bit 2 of the write data. A set in the cycle of a clearing write wins, as for the other bits. ``rst_n`` clears the flag and ``axi_rst_n`` does not.
 
-============  ==============================================================  ========
-Item          Spare cells                                                     Gates
-============  ==============================================================  ========
-clear         nand2 of ``error_write`` and ``operation_data[2]``              1
-hold and set  a21oi (A1 ``underflow_flag``, A2 the nand2, B1                  2
-              ``count_read_zero``) and an inverter into D
-read select   ``state == EXECUTE & ~operation_write & operation_address ==    up to 16
-              3``, rebuilt from the registers in nor2 and nand2, since A0
-              has no net for it
-read term     and2 of the select and ``underflow_flag``, or2 into the D       2
-              input of ``read_data[2]``
-total                                                                         up to 21
-============  ==============================================================  ========
+=============  ==============================================================  ========
+Item           Spare cells                                                     Gates
+=============  ==============================================================  ========
+event          one scan flop beside ``count_read_zero``                        1
+crossing       two inverters, the second event register's scan flop and three  6
+               inverters, spaced evenly along the way to the flag, so that
+               the event arrives inverted
+flag           one scan flop beside ``error_write`` and ``read_data[2]``       1
+clear          nand2 of ``error_write`` and ``operation_data[2]``              1
+hold and set   nand2 of ``underflow_flag`` and the clear, and nand2 of that    2
+               and the inverted event into D
+read select    ``state == EXECUTE & ~operation_write & operation_address ==    16
+               3``, rebuilt from the registers in nor2 and nand2, since A0
+               has no net for it
+read term      and2 of the select and ``underflow_flag``, or2 into the D       2
+               input of ``read_data[2]``
+total                                                                          29
+=============  ==============================================================  ========
 
-The flag is one spare scan flop (``sg13g2_sdfrbpq_1``), which keeps its clock leaf on ``clk`` and its place in its chain. ``count_read_zero`` starts at the copy-count columns at the east end and the clear and the read term are in the register file at the west, so one of the two wires crosses the core in a full cycle.
+Each spare flop keeps its clock leaf on ``clk`` and its place in its scan chain. Each reset pin joins the copy of its reset tree nearest to it that is below the fanout limit of 8. The script takes the crossing's cells at six points spaced evenly along a path down the east edge and then west along the row of spare clusters beside the register file, about 570 um apart.
 
 Testbench and model
 -------------------
@@ -90,7 +104,7 @@ UNDERFLOW register          errors            set, a write of 3 leaves it, a wri
                                               it and ``rst_n`` clears it
 ==========================  ================  ================================================================================
 
-Each fault below was put into a copy of the patched sources, and the runs named fail on it. Every run passes on the patches as committed, in the simulator and in sign-off's bench check.
+Each fault below was put into a copy of the patched sources, and the runs named fail on it. The two flag faults were put into the first event register (``underflow_seen``) of the committed patch and run in the simulator with seed 1 (errors, hazards); the other rows, and the second seed of the hazards row, were run on the earlier form of the patch, whose flag took ``count_read_zero`` with no register between, and were not run again. Every run passes on the patches as committed in the simulator (errors and hazards) and in sign-off's bench check (all twelve, run r13).
 
 =======================================================  ================================================================
 Fault                                                    Runs that fail

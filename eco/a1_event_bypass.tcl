@@ -4,16 +4,39 @@ source [file dirname [file normalize [info script]]]/a1_spares.tcl
 set admit [pin_net [register u_queue_manager.u_admission.enqueue_admit] D]
 set was_empty [kept_net u_queue_manager.u_admission.ad_was_empty]
 
+# admit is decided at the west end of the admission logic and reaches the
+# enqueue_admit register through two _1 inverters, 1.2 mm east; its earliest
+# true copy is driven strong, so two spare inverters take it there and drive
+# the event register's new muxes, which see admit inverted, beside them
+set source {}
+foreach {net inverted} [source_chain $admit] {
+  if {!$inverted && [fanout_of $net] <= $fanout_limit - 2} {
+    set source $net
+  }
+}
+if {$source eq {}} {
+  error "eco: admit has no true copy with room for two loads"
+}
 set event_valid [register u_queue_manager.u_admission.event_valid]
-attach $event_valid D [spare_gate sg13g2_and2_1 [list A $admit B $was_empty] a1_event_valid_next \
+set event_queue {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend event_queue [register "u_queue_manager.u_admission.event_queue\[$bit\]"]
+}
+set gate [take_spare sg13g2_inv_1 [list $was_empty $event_valid]]
+attach $gate A $source
+set admit_valid_n [output_net $gate a1_admit_valid_n]
+set gate [take_spare sg13g2_inv_1 $event_queue]
+attach $gate A $source
+set admit_queue_n [output_net $gate a1_admit_queue_n]
+
+# a spare mux whose A1 stays on its tie gives the and of ~S and A0
+attach $event_valid D [spare_gate sg13g2_mux2_1 [list S $admit_valid_n A0 $was_empty] a1_event_valid_next \
   [$event_valid findITerm D]]
 end_pin $event_valid D
-
-# a spare mux whose A0 stays on its tie gives the and of S and A1
 for {set bit 0} {$bit < 8} {incr bit} {
-  set queue [pin_net [register "u_queue_manager.u_admission.ad_queue\[$bit\]"] Q]
-  set flop [register "u_queue_manager.u_admission.event_queue\[$bit\]"]
-  attach $flop D [spare_gate sg13g2_mux2_1 [list S $admit A1 $queue] a1_event_queue_next_$bit [$flop findITerm D]]
+  set flop [lindex $event_queue $bit]
+  set queue [roomy_copy [pin_net [register "u_queue_manager.u_admission.ad_queue\[$bit\]"] Q] [list [$flop findITerm D]]]
+  attach $flop D [spare_gate sg13g2_mux2_1 [list S $admit_queue_n A0 $queue] a1_event_queue_next_$bit [$flop findITerm D]]
   end_pin $flop D
 }
 
@@ -68,17 +91,28 @@ foreach iterm $blocking {
 
 # the popped slot comes from the hand-off register, and B8 keeps its rank
 # over the hand-off head write in the queue file; handoff_match lies on the
-# DQ head path, so its new load goes right beside its driver
-set gate [take_spare sg13g2_and2_1 [list [driver_of $match]]]
-attach $gate A $match
-attach $gate B $filled
-set bypass [output_net $gate a1_bypass_head]
+# DQ head path, so its new loads go right beside its driver, two and gates
+# that share the eleven selects within the fanout limit
+set bypass {}
+foreach half {0 1} {
+  set gate [take_spare sg13g2_and2_1 [list [driver_of $match]]]
+  attach $gate A $match
+  attach $gate B [roomy_copy $filled [list $gate]]
+  lappend bypass [output_net $gate a1_bypass_head_$half]
+}
+
+# each mux goes midway between the head read's last gate and the slot
+# register, since the head read is the late input and the select and the
+# hand-off slot have time to spare; bit 0, the tightest at run r12's
+# sign-off, takes the first pick
 for {set bit 0} {$bit < 11} {incr bit} {
   set flop [register "u_queue_manager.u_dequeue.stage2_slot\[$bit\]"]
-  set slot [pin_net [register "u_queue_manager.u_admission.handoff_slot\[$bit\]"] Q]
   set head [pin_net $flop D]
-  attach $flop D [spare_gate sg13g2_mux2_1 [list S $bypass A0 $head A1 $slot] a1_stage2_slot_next_$bit \
-    [$flop findITerm D]]
+  set gate [take_spare sg13g2_mux2_1 [list [driver_of $head] [$flop findITerm D]]]
+  attach $gate S [lindex $bypass [expr {$bit < 6 ? 0 : 1}]]
+  attach $gate A0 $head
+  attach $gate A1 [roomy_copy [pin_net [register "u_queue_manager.u_admission.handoff_slot\[$bit\]"] Q] [list $gate]]
+  attach $flop D [output_net $gate a1_stage2_slot_next_$bit]
   end_pin $flop D
 }
 

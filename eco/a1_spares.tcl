@@ -176,7 +176,11 @@ proc free_spare {inst} {
 }
 
 proc take_spare {master objects} {
-  set centre [centre_of $objects]
+  take_spare_at $master [centre_of $objects]
+}
+
+# the free spare of a master nearest to a point
+proc take_spare_at {master centre} {
   set best NULL
   set best_distance 0
   foreach inst [$::block getInsts] {
@@ -290,6 +294,123 @@ proc copies {net} {
   return $same
 }
 
+# loads on a net, against the library's fanout limit of 8
+set fanout_limit 8
+proc fanout_of {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  expr {$count + [llength [$net getBTerms]]}
+}
+
+# the net that a chain of buffers starts from
+proc buffer_root {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# the copy of a net, before or behind its buffers, nearest to the given pins
+# and cells among those that can take one more load
+proc roomy_copy {net objects} {
+  set centre [centre_of $objects]
+  set best NULL
+  foreach copy [copies [buffer_root $net]] {
+    if {[fanout_of $copy] >= $::fanout_limit || [$copy isSpecial]} {
+      continue
+    }
+    foreach iterm [$copy getITerms] {
+      set distance [distance [point_of $iterm] $centre]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: every copy of [$net getName] is at its fanout limit"
+  }
+  return $best
+}
+
+# spare cells in a line from one point to another, down or up first and then
+# across, spaced evenly along the way: "inv" takes an inverter, and any other
+# stage a scan flop, whose Q net gets that stage's name and whose reset joins
+# the nearest roomy copy of the given reset net; returns the far end's net and
+# whether it is inverted
+proc cross {net from to stages reset name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set total [expr {$rise + abs($x1 - $x0)}]
+  set count [llength $stages]
+  set inverted 0
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$total * $index / double($count + 1)}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {round($y0 + ($y1 > $y0 ? $along : -$along))}]]
+    } else {
+      set across [expr {$along - $rise}]
+      set point [list [expr {round($x0 + ($x1 > $x0 ? $across : -$across))}] $y1]
+    }
+    set stage [lindex $stages [expr {$index - 1}]]
+    if {$stage eq "inv"} {
+      set gate [take_spare_at sg13g2_inv_1 $point]
+      attach $gate A $net
+      set net [output_net $gate ${name}_$index]
+      set inverted [expr {!$inverted}]
+    } else {
+      if {$inverted} {
+        error "eco: $stage would hold the inverse of its input and reset to the wrong value"
+      }
+      set flop [take_spare_at sg13g2_sdfrbpq_1 $point]
+      attach $flop D $net
+      attach $flop RESET_B [roomy_copy $reset [list $flop]]
+      end_pin $flop D
+      set net [pin_net $flop Q]
+      $net rename $stage
+    }
+  }
+  list $net $inverted
+}
+
+# the nets that a net is built from through buffers and inverters, itself
+# first and the earliest last, each with whether it is the net's inverse
+proc source_chain {net} {
+  set chain [list $net 0]
+  set inverted 0
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $chain
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      return $chain
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    lappend chain $net $inverted
+  }
+}
+
 # the copy of a net with a pin nearest to the given pins and cells
 proc nearest_copy {net objects} {
   set centre [centre_of $objects]
@@ -382,8 +503,23 @@ proc finish_eco {change limit} {
     -fields {fanout capacitance slew} > $::report_dir/$change.paths.rpt
   report_corner_timing $::report_dir/$change
 
+  # the whole design, since a new load slows the A0 paths of the net it joins
+  set setup {}
+  set hold {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    lappend setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    lappend hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
+  set setup [tcl::mathfunc::min {*}$setup]
+  set hold [tcl::mathfunc::min {*}$hold]
+  puts [format "eco: %s leaves worst slack %.3f ns setup and %.3f ns hold over the whole design" $change $setup $hold]
+
+  write_db $::env(ECO_OUT)
   if {$violations > 0 || $antennas > 0} {
     error "eco: $change is left with $violations routing and $antennas antenna violations"
   }
-  write_db $::env(ECO_OUT)
+  if {$setup < 0 || $hold < 0} {
+    error "eco: $change misses timing, [format %.3f $setup] ns setup and [format %.3f $hold] ns hold"
+  }
 }

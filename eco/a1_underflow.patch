@@ -14,7 +14,7 @@
  ==========================  ==============  ====  ============================================================
  
 -ERROR bits are set by hardware and cleared by writing 1 to them. A bit set by hardware in the same cycle as a clearing write stays set. Bit 2 is reserved for a copy-count underflow flag and reads 0 in this revision. The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone.
-+ERROR bits are set by hardware and cleared by writing 1 to them. A bit set by hardware in the same cycle as a clearing write stays set. UNDERFLOW is set when a copy of a packet that made several copies leaves and the packet's copy count is already zero, which only a handle sent again while live can cause. A departure of a packet whose copies are still being issued is counted apart until the packet's last copy has been judged, and never sets it. The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone.
++ERROR bits are set by hardware and cleared by writing 1 to them. A bit set by hardware in the same cycle as a clearing write stays set. UNDERFLOW is set when a copy of a packet that made several copies leaves and the packet's copy count is already zero, which only a handle sent again while live can cause. A departure of a packet whose copies are still being issued is counted apart until the packet's last copy has been judged, and never sets it. UNDERFLOW reads 1 from the third cycle after the count check of the departure that set it, since that check passes two registers on its way from the copy-count memory to the register file. The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone.
  
  A group-table write takes effect for lookups made after it has reached the table. A packet taken on ``enq_`` between the write's address handshake and its response may see the old entry or the new one, never a mix. A packet taken after the response sees the new entry.
  
@@ -41,18 +41,31 @@
  );
  
    localparam int WRITE_DEPTH = 4;
-@@ -298,8 +299,9 @@
+@@ -298,16 +299,29 @@
      end
    end
  
 -  // kept for the underflow flag of the respin
-+  // a departure that B6 counts never reaches CD, so every zero read here is an underflow
++  // a departure that B6 counts never reaches CD, so every zero read here is an underflow; the
++  // register file's flag lies at the far end of the core, so the pulse takes two registers to
++  // reach it, one here and one on the way
    assign count_read_zero = count_valid && count_value == '0;
-+  assign underflow = count_read_zero;
  
++  logic underflow_seen;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      underflow_seen <= 1'b0;
++      underflow <= 1'b0;
++    end else begin
++      underflow_seen <= count_read_zero;
++      underflow <= underflow_seen;
++    end
++  end
++
    assign count_after = count_value - 1'b1;
    assign count_free = count_valid && count_after == '0;
-@@ -307,7 +309,6 @@
+   assign count_free_handle = count_handle;
  
    assign pending = 2'(read5_valid) + 2'(count_valid);
  
@@ -132,7 +145,7 @@
      end
    end
  
-+  // the underflow pulse goes straight into its flag, with no event register, so the flag is one flop
++  // the underflow pulse comes registered from the copy-count unit, as the other flags' events are
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      underflow_flag <= 1'b0;

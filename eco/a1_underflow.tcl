@@ -1,40 +1,55 @@
 source [file dirname [file normalize [info script]]]/a1_spares.tcl
 
-# flag flop
-# a spare flop keeps its clock leaf and its link in the scan chain; it sits by
-# the count read, whose path starts at a copy-count macro, and takes the reset
-# of the copy-count unit, which is the register file's too
-set underflow [kept_net u_queue_manager.u_copy_count.count_read_zero]
-set clear [kept_net u_register_file.error_write]
-set clear_bit [pin_net [register "u_register_file.operation_data\[2\]"] Q]
+# underflow event
+# the zero count is registered in a spare flop beside the copy-count
+# columns at the east end of the core; a spare flop keeps its clock leaf and
+# its link in the scan chain, and takes the copy-count unit's reset from a
+# branch of its tree that has room for one more load
+set zero [kept_net u_queue_manager.u_copy_count.count_read_zero]
+set reset [pin_net [register u_queue_manager.u_copy_count.count_valid] RESET_B]
+set event [take_spare sg13g2_sdfrbpq_1 [list $zero]]
+attach $event D $zero
+attach $event RESET_B [roomy_copy $reset [list $event]]
+set event_net [pin_net $event Q]
+$event_net rename u_queue_manager.u_copy_count.underflow_seen
+end_pin $event D
 
-set flag [take_spare sg13g2_sdfrbpq_1 [list $underflow]]
-attach $flag RESET_B [pin_net [register u_queue_manager.u_copy_count.count_valid] RESET_B]
+# underflow flag
+# the flag sits with the register file at the west end, beside the error
+# write strobe and the read data register, so that its clear and its read
+# stay local and only the registered event crosses the core
+set clear [kept_net u_register_file.error_write]
+set read_data [register "u_register_file.read_data\[2\]"]
+set flag [take_spare sg13g2_sdfrbpq_1 [list $clear [$read_data findITerm D]]]
+attach $flag RESET_B [roomy_copy [pin_net [register "u_register_file.error_flags\[0\]"] RESET_B] [list $flag]]
 set flag_net [pin_net $flag Q]
 $flag_net rename u_register_file.underflow_flag
 
-# set by a zero count read, cleared by writing 1 to bit 2; a set wins
-# the register file lies at the far side of the die from the copy counts, and
-# operation_data[2] reaches every queue's profile through a tree of inverters,
-# so the clear takes its copy nearest the flag and only error_write crosses
-set clear_bit [nearest_copy $clear_bit [list $flag]]
-set keep [take_spare sg13g2_nand2_1 [list $clear_bit $flag]]
-set next_n [take_spare sg13g2_a21oi_1 [list $flag]]
-set invert [take_spare sg13g2_inv_1 [list $flag]]
-attach $keep A $clear
-attach $keep B $clear_bit
-set kept [output_net $keep a1_underflow_kept]
-attach $next_n A1 $flag_net
-attach $next_n A2 $kept
-attach $next_n B1 $underflow
-attach $invert A [output_net $next_n a1_underflow_next_n]
-attach $flag D [output_net $invert a1_underflow_next]
+# the event crosses about 4 mm of core in two cycles, down the east edge and
+# then west along the row of clusters beside the register file: two spare
+# inverters, the second event register, and three inverters, spaced evenly,
+# so that the event arrives inverted; in a first try seven inverters 500 um
+# apart took 0.7 to 1.0 ns each at the slow corner, and one cycle fell
+# 0.2 ns short
+lassign [cross $event_net [point_of $event] [point_of $flag] \
+  {inv inv u_queue_manager.u_copy_count.underflow inv inv inv} $reset a1_underflow_cross] event_far inverted
+if {!$inverted} {
+  error "eco: the underflow event arrives true, and the flag's gates take it inverted"
+}
+
+# set by the event, cleared by writing 1 to bit 2; a set wins
+# D = ~(event_n & ~(flag & ~(error_write & operation_data[2])))
+# operation_data[2] reaches every queue's profile through a tree of
+# inverters, so the clear takes its copy nearest the flag
+set clear_bit [nearest_copy [pin_net [register "u_register_file.operation_data\[2\]"] Q] [list $flag]]
+set kept [spare_gate sg13g2_nand2_1 [list A $clear B $clear_bit] a1_underflow_kept [list $flag]]
+set hold_n [spare_gate sg13g2_nand2_1 [list A $flag_net B $kept] a1_underflow_hold_n [list $flag]]
+attach $flag D [spare_gate sg13g2_nand2_1 [list A $event_far B $hold_n] a1_underflow_next [list $flag]]
 end_pin $flag D
 
 # read term
 # a read of ERROR (address 3) in the EXECUTE state (state 1) loads bit 2 of
 # the read data, which A0 loads with 0 there
-set read_data [register "u_register_file.read_data\[2\]"]
 set here [list [$read_data findITerm D]]
 set address {}
 for {set bit 0} {$bit < 14} {incr bit} {
