@@ -74,7 +74,7 @@ endef
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
 .PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff clean \
-  check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv
+  check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv check-a1
 
 all: final
 
@@ -157,7 +157,7 @@ CHECK_BUILD_DIR = build/$(DESIGN_TOP)/check
 check:
 	@$(TOOLS_PRESENT)
 	$(MAKE) -k BUILD_DIR=$(CHECK_BUILD_DIR) check-bench check-gate-place check-early check-floorplan check-route check-gate-route \
-	  check-equiv check-scan check-clock-tree check-spares
+	  check-equiv check-scan check-clock-tree check-spares check-a1
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
@@ -182,6 +182,12 @@ check-route: check-place
 
 check-gate-route: check-route
 	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
+
+# revision A1 on this check's routed layout, in a folder of its own: both
+# ECO scripts, the GDS XOR below Metal1 and the proof against the patched RTL
+check-a1: check-route
+	$(MAKE) final
+	$(MAKE) A1_DIR=$(BUILD_DIR)_a1 a1
 
 check-scan: check-route
 	$(MAKE) scan SCAN_NETLIST=$(BUILD_DIR)/$(CHECK_ODB).v

@@ -2,7 +2,8 @@
 A0_DIR := $(BUILD_DIR)
 A1_DIR = build/$(DESIGN_TOP)_a1
 A1_START = $(A1_DIR)/a0
-A1_DESIGN = $(A1_DIR)/design.json
+# the patched RTL is one for every A1 layout, the check's included
+A1_DESIGN = $(A1_DESIGN_JSON)
 A1_SIGNOFF = signoff/$(DESIGN_TOP)_a1.toml
 A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
 ECO_SCRIPTS = eco/a1_event_bypass.tcl eco/a1_underflow.tcl
