@@ -32,7 +32,7 @@ set groups {
   {underflow flag} 0 {
     through u_queue_manager.u_copy_count.count_read_zero
     through u_queue_manager.u_copy_count.departure_in_record
-    to {u_register_file.error_flags*/D}
+    to {u_queue_manager.u_copy_count.count_valid$*/D}
   }
 }
 
@@ -57,8 +57,9 @@ proc worst_through {kind name} {
   }
   if {$kind eq "through"} {
     # a net that A0 keeps for A1 alone ends nowhere, so its slack is taken
-    # against the error flags, beside which A1's flag is
-    return [slack_of_unread $name {u_register_file.error_flags*/D}]
+    # against the copy-count register beside it, as A1's first underflow
+    # register is
+    return [slack_of_unread $name {u_queue_manager.u_copy_count.count_valid$*/D}]
   }
   error "a1 reserve: no path found $kind $name"
 }
