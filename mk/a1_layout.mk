@@ -2,8 +2,9 @@
 A0_DIR := $(BUILD_DIR)
 A1_DIR = build/$(DESIGN_TOP)_a1
 A1_START = $(A1_DIR)/a0
-# the patched RTL is one for every A1 layout, the check's included
-A1_DESIGN = $(A1_DESIGN_JSON)
+# the patched RTL is one for every A1 layout, the check's included; it is
+# spelled out, since a prerequisite is read before mk/a1_rtl.mk names it
+A1_DESIGN = build/$(DESIGN_TOP)_a1/design.json
 A1_SIGNOFF = signoff/$(DESIGN_TOP)_a1.toml
 A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
 ECO_SCRIPTS = eco/a1_event_bypass.tcl eco/a1_underflow.tcl
