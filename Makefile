@@ -73,7 +73,7 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
-.PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff clean \
+.PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff release clean \
   check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv check-a1
 
 all: final
@@ -209,7 +209,9 @@ a1-reserve:
 	@export CHECK_DB=$(LAYOUT_DB); $(call script_recipe,scripts/report_a1_reserve.tcl,report_a1_reserve); grep -h "^a1 reserve" $(LOG_DIR)/report_a1_reserve.log
 
 # full sign-off of A0 and of A1 from a clean build, outside CI, one whole
-# sign-off run after the other; SIGNOFF_FLAGS takes --record or --release
+# sign-off run after the other; SIGNOFF_FLAGS takes --record, and the release
+# bars run on their own (make release), since a release compares its figures
+# with the record
 SIGNOFF_FLAGS ?=
 A1_BUILD_DIR = build/$(DESIGN_TOP)_a1
 
@@ -232,6 +234,16 @@ signoff:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
 	signoff run $(A1_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(A1_BUILD_DIR)/signoff || status=1; \
+	exit $$status
+
+# release bars on the builds that make signoff left, one level after the other
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIG) $(A1_SIGNOFF)
+
+release:
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  signoff run $$config -j $(THREADS) --release --out build/release/$$(basename $$config .toml) || status=1; \
+	done; \
 	exit $$status
 
 clean:
