@@ -3,7 +3,7 @@ IOWA-MQM integration
 
 IOWA-MQM is placed in the chip as one hard block, ``iowa_mqm``, in IHP SG13G2. Its die is 3,439.20 × 1,731.24 um (5.954 mm2) with 18 SRAM macros inside, its data pins are on the south edge and its register port, clocks, resets and scan pins on the west edge. The chip connects its supplies on TopMetal2 and routes nothing across it. Revision A0 is the base layout and revision A1 a metal-only respin with the same outline and pins.
 
-A0 is signed off by run r11 (layout of commit 4f06c96). Figures that name run r11 come from it. The others come from sign-off run r08 and from the views made of that run's layout, which runs/README.rst records under Hand-off views (the r08 views), and are to be read again from the r11 views. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
+A0 is signed off by run r11 (layout of commit 4f06c96). [[sign-off r13]] Figures that name run r11 come from it. The figures of the views come from run r13, a ``make signoff`` of a clean checkout of commit 4234422, whose A0 layout is bit-identical to that of run r11 (the same final DEF and netlist) and whose A1 layout was made by that commit's A1 scripts (the r13 views). The few figures that still come from sign-off run r08 or from the views of its layout (the r08 views, runs/README.rst, Hand-off views) name that run. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
 
 Clocks
 ------
@@ -29,24 +29,28 @@ Every rising edge of ``axi_clk`` must reach its pin together with a rising edge 
 
 Both trees inside the block are balanced against each other. The chip's tree must allow for the block's insertion delay, the mean arrival at the block's registers below, to balance the block against the registers that face it. The port budgets count from that arrival.
 
-.. list-table:: Mean register clock arrival after the clock pin (r08 views)
+.. list-table:: Mean register clock arrival after the clock pin (r13 views)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Corner
-     - ``clk``
-     - ``axi_clk``
+     - ``clk``, A0
+     - ``clk``, A1
+     - ``axi_clk``, A0 and A1
    * - slow, 1.08 V, 125 C
-     - 2.223 ns
-     - 2.211 ns
+     - 2.3420 ns
+     - 2.3426 ns
+     - 2.2931 ns
    * - typical, 1.20 V, 25 C
-     - 1.443 ns
-     - 1.403 ns
+     - 1.4991 ns
+     - 1.4995 ns
+     - 1.4529 ns
    * - fast, 1.32 V, −40 C
-     - 0.989 ns
-     - 0.960 ns
+     - 1.0146 ns
+     - 1.0149 ns
+     - 0.9942 ns
 
-The clock pins load the chip's tree with 0.031 pF (``clk``) and 0.034 pF (``axi_clk``) in the slow model of the r08 views (estimate). In scan shift both clocks run at 25 MHz (40 ns) from the tester.
+The clock pins load the chip's tree with 0.0300 pF (``clk``) and 0.0301 pF (``axi_clk``) in the slow model of the r13 views, in A0 and A1 alike (estimate). In scan shift both clocks run at 25 MHz (40 ns) from the tester.
 
 Resets
 ------
@@ -79,97 +83,110 @@ Every port is registered at the block boundary. The budget inside the block is t
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 10 14 14 26
+   :widths: 22 8 10 10 10 18 22
 
    * - Pins
      - Edge
      - Clock
      - Outside (ns)
      - Inside (ns)
-     - Least margin in the slow model (ns, estimate)
+     - Least margin, r08 views (ns, estimate)
+     - Least margin, r13 views, A0 / A1 (ns, estimate)
    * - ``enq_valid``, ``enq_data`` in
      - south
      - ``clk``
      - 3.1
      - 4.48
      - 1.49 (``enq_valid``)
+     - not read
    * - ``enq_ready`` out
      - south
      - ``clk``
      - 3.1
      - 4.48
      - 3.83
+     - not read
    * - ``free_valid``, ``free_handle`` out
      - south
      - ``clk``
      - 3.1
      - 4.48
      - 3.19 (``free_handle[3]``)
+     - not read
    * - ``free_ready`` in
      - south
      - ``clk``
      - 3.1
      - 4.48
      - 1.44
+     - 0.610 / 0.611, the least of every input
    * - ``event_valid``, ``event_queue`` out
      - south
      - ``clk``
      - 3.1
      - 4.48
      - 3.60 (``event_queue[5]``)
+     - not read
    * - ``deq_req_valid``, ``deq_req_queue`` in
      - south
      - ``clk``
      - 3.5
      - 4.08
      - 1.26 (``deq_req_valid``)
+     - not read
    * - ``deq_req_ready`` out
      - south
      - ``clk``
      - 3.5
      - 4.08
      - 1.97
+     - not read
    * - ``deq_rsp_`` out
      - south
      - ``clk``
      - 3.9
      - 3.68
      - 1.79 (``deq_rsp_data[16]``)
+     - 1.198 / 1.197 (``deq_rsp_data[24]``), the least of every output
    * - ``s_axi_`` in
      - west
      - ``axi_clk``
      - 7.8
      - 7.6
      - 4.65 (``s_axi_wstrb[0]``)
+     - not read
    * - ``s_axi_`` out
      - west
      - ``axi_clk``
      - 7.8
      - 7.6
      - 6.38 (``s_axi_rdata[11]``)
+     - not read
    * - ``scan_in`` in, functional mode
      - west
      - ``clk``, 15 on ``axi_clk``
      - 3.9
      - 3.68
      - 2.49 (``scan_in[3]``)
+     - not read
    * - ``scan_out`` out, functional mode
      - west
      - ``clk``, 15 on ``axi_clk``
      - 3.9
      - 3.68
      - 2.67 (``scan_out[13]``)
+     - not read
 
-The margins are the budget less the slow model's arc (setup at an input, clock to output at an output, at zero input slew and with the 10 fF load) counted from the mean register arrival, as ``make check-views`` reads them in the r08 views. ``s_axi_awaddr`` and ``s_axi_araddr`` bits 1 and 0 reach nothing, because every register is one word. The reset pins have no budget at the chip. Inside the block each reset pin's wire to its first synchronizer stage is bounded to 7.8 ns. In the shift mode every port has 20 ns outside a 40 ns period, and ``scan_en`` and ``test_mode`` are held at 1.
+The margins are the budget less the slow model's arc (setup at an input, clock to output at an output, at zero input slew and with the 10 fF load) counted from the mean register arrival, as ``make check-views`` reads them. The check prints only the least input and the least output margin over all ports, so the r13 column gives those two. Every other input of A0 and A1 has at least the first and every other output at least the second. The r08 column was not read again. Those views were made before the port buffers and the other changes of run r11, and their least input margin (1.26 ns at ``deq_req_valid``) is more than twice that of the r13 views. ``s_axi_awaddr`` and ``s_axi_araddr`` bits 1 and 0 reach nothing, because every register is one word. The reset pins have no budget at the chip. Inside the block each reset pin's wire to its first synchronizer stage is bounded to 7.8 ns. In the shift mode every port has 20 ns outside a 40 ns period, and ``scan_en`` and ``test_mode`` are held at 1.
 
-Every switching port has a buffer beside its pin that no repair may remove (run r11, sign-off's port-buffer check), so each input loads the chip's driver with one ``sg13g2_buf_4`` input and a short wire. The r08 views, made before these buffers, gave up to 0.195 pF on some inputs (estimates); those figures are replaced by the r11 views.
+Every switching port has a buffer beside its pin that no repair may remove (run r11, sign-off's port-buffer check), so each input loads the chip's driver with one ``sg13g2_buf_4`` input and a short wire. In the slow model of the r13 views no data input takes more than 0.0065 pF (``s_axi_wdata[27]``) and ``test_mode`` takes 0.0159 pF, in A0 and A1 alike (estimates).
 
 Pins
 ----
 
 Signal pins are on Metal2 along the south edge (0.20 × 0.72 um) and on Metal3 along the lower west edge (0.72 × 0.20 um), in the order below. Each group sits in front of the unit that it serves, so the buffer manager's and the scheduler's facing pins should follow the same order. The exact place of every pin is in the pin-order view, ``iowa_mqm.pins``. Q is 8 bits at the block's 144 queues.
 
-.. list-table:: Pin order of the A0 layout (r08 views)
+.. list-table:: Pin order of A0 and A1 (r13 views)
    :header-rows: 1
    :widths: 10 60 30
 
@@ -192,7 +209,7 @@ Signal pins are on Metal2 along the south edge (0.20 × 0.72 um) and on Metal3 a
      - write address, write data (with ``s_axi_wstrb``), write response, read address and read data channels, each valid and ready first
      - 282.24 to 765.24 um
 
-Pins within a group stand 18.24 or 18.72 um apart on the south edge and 4.2 or 4.62 um apart on the west edge, on the routing grid. Offsets count from the die's west edge along the south edge and from its south edge along the west edge. The north and east edges have no pins.
+Pins within a group stand 18.24 or 18.72 um apart on the south edge and 4.2 or 4.62 um apart on the west edge, on the routing grid. Offsets count from the die's west edge along the south edge and from its south edge along the west edge. The north and east edges have no pins. The pin-order view of A1 is the same file as that of A0.
 
 Supply
 ------
@@ -206,24 +223,24 @@ Scan
 
 Sixteen chains are stitched through every flop. ``scan_en`` shifts them and opens every clock gate, and ``test_mode`` takes both resets from their pins. Both are held low in functional operation.
 
-.. list-table:: Chains of the A0 layout (r08 views, ``make scan`` on the views netlist)
+.. list-table:: Chains of A0 and A1 (r13, ``make scan`` on each final netlist, which the views copy as ``iowa_mqm.v``)
    :header-rows: 1
    :widths: 50 20 30
 
    * - Chains
      - Clock
      - Flops in each
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
-     - 924
-   * - 2, 4, 6, 8, 10, 12, 14
+     - 929
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk``
-     - 925
+     - 930
    * - 15
      - ``axi_clk``
      - 110
 
-The chains hold 13,977 flops, the spare flops included. ``scan_out[15]`` is the same net as ``s_axi_rdata[11]``, because chain 15 ends on that output's register, so it toggles with read data in functional operation.
+The chains hold 14,054 flops in A0 and in A1, the 226 spare flops included. A1 uses three of the spare flops for ``underflow_seen``, ``underflow`` and ``underflow_flag``, and each keeps its place in its chain, so the chains of A1 have the same lengths as those of A0. ``scan_out[15]`` carries the same signal as ``s_axi_rresp[0]``, each through a buffer of its own, because chain 15 ends on that output's register, so it toggles with the read response in functional operation.
 
 Views
 -----
@@ -285,24 +302,24 @@ Both SDC files source sign-off's helper (``/opt/signoff/sdc.tcl``) to place the 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Checks on the A0 views (r08 views)
+.. list-table:: Checks on the views (r13 views)
    :header-rows: 1
    :widths: 34 66
 
    * - Check
      - Result
-   * - ``make check-views`` on the r11 views (commit 4f06c96)
-     - pass: 311 LEF pins and the pin order, 113,051 instances with supplies, the ports of the three models, 271 port budgets, the slow arcs within them from the mean register clock (least input margin 0.610 ns at ``free_ready``, least output margin 1.198 ns at ``deq_rsp_data[24]``), every one of 108,517 connected nets in each SPEF with its factor, and the GDS top cell
-   * - ``make check-views`` on the r08 views
-     - pass: 311 LEF pins on the DEF's layers, places and directions, the pin order, 113,477 instances in both netlists, the ports of each model, 271 port budgets of the plan against the constraints, the slow arcs within their budgets, every one of 107,517 connected nets in each SPEF with its corner's factor, and the GDS top cell
+   * - ``make check-views`` on the A0 views
+     - pass: 16 view files, the LEF outline equal to the die, 311 LEF pins (2 supply) on the DEF's layers, places and directions, the order of 309 pins (157 south, 152 west), 113,051 instances in the power netlist with the same signal ports, 309 ports in each of the three models, 271 port budgets of the plan against the constraints, the slow arcs within them from the mean register clock (least input margin 0.610 ns at ``free_ready``, least output margin 1.198 ns at ``deq_rsp_data[24]``, estimates), every one of the netlist's 108,517 connected nets in each SPEF (111,290 nets) with its corner's factor, and the GDS top cell over the die
+   * - ``make check-views`` on the A1 views
+     - pass, with A0's figures except the least margins (0.611 ns at ``free_ready`` and 1.197 ns at ``deq_rsp_data[24]``, estimates) and the nets (108,560 connected nets, 111,333 in each SPEF)
    * - SPEF against sign-off's own
-     - each corner's file equals the parasitics that sign-off extracted from the same DEF, except for its date line
+     - not done on the r13 views. On the r08 views each corner's file equalled the parasitics that sign-off extracted from the same DEF, except for its date line.
    * - timing in the model sessions
-     - slow setup −0.267 ns and fast hold +0.038 ns, sign-off's functional figures of run r08
-   * - ``make scan`` on ``iowa_mqm.v``
-     - pass, 16 chains, 13,977 scan flops
+     - A0 slow setup +0.056 ns and fast hold +0.040 ns, where sign-off run r11 read +0.057 ns and +0.040 ns on the same layout. A1 slow setup +0.052 ns and fast hold +0.040 ns, where the A1 scripts' own timing reads +0.041 ns and +0.044 ns.
+   * - ``make scan`` on each final netlist
+     - pass on A0 and on A1, 16 chains, 14,054 scan flops, 1,004 shifts
 
-The GDS comes from the same flow and layout as run r08, in which DRC (the kit's main rules) and LVS passed. DRC and LVS were not run again on this copy, and the kit's extra rules and density were not run at all. No chip has timed the block from these views yet, so the models have not been compared with flat timing across a hierarchy.
+The A0 GDS is that of run r11's layout, in which DRC (the kit's main rules) and LVS passed. The A1 GDS differs from it only on Metal1 to TopMetal2 (the GDS XOR of run r13). DRC and LVS were not run on the views' copies, and the kit's extra rules and density were not run at all. No chip has timed the block from these views yet, so the models have not been compared with flat timing across a hierarchy.
 
 Revision A1
 -----------
@@ -310,14 +327,14 @@ Revision A1
 A1 keeps A0's outline, pins, supplies and cells. Its two changes are made with spare cells and routed on Metal1 and above, with no instance added or moved, so an XOR of the two GDS files shows no change below Metal1. At the ports A1 differs in two ways.
 
 1. A copy written in cycle T into an empty queue raises ``event_valid`` in cycle T, not T+1, and is visible to a request taken in T or later. An event and a response with ``deq_rsp_last`` at 1 for one queue in the same cycle then mean that the queue is not empty, and the scheduler keeps its bit set.
-2. ERROR bit 2 becomes UNDERFLOW, set when a copy leaves and its packet's copy count is already zero, and cleared by writing 1.
+2. ERROR bit 2 becomes UNDERFLOW, set when a copy leaves and its packet's copy count is already zero, and cleared by writing 1. The flag reads 1 from the third cycle after the count check of the departure that set it, because that check passes two registers on its way from the copy-count memory to the register file. A departure of a packet whose copies are still being issued never sets it.
 
-A1 must be signed off again at A0's targets. Views of a first A1 build passed the view check with A0's pins, ports and budgets (runs/README.rst, Hand-off views), and A1's figures will replace A0's in this document once it has been signed off.
+A1 must be signed off again at A0's targets. Its r13 views passed the view check with A0's pins, ports and budgets, and the tables above give its figures beside A0's where they differ.
 
 Known limits
 ------------
 
 - When every live handle sits in one copy-count bank, that bank's write port carries one write for each departure and one for each close, and packets of m copies flow at m / (m + 1) copies a cycle (2/3 for two copies). Writes that merge raise the rate. The bench measured 0.916 copies a cycle for two-copy packets and 0.999 for mixed traffic in one bank (run r08). Handles spread over the banks flow at one copy a cycle.
 - The scheduler must not name one queue in two consecutive cycles. Such a request is answered as empty and leaves the queue unchanged.
-- A0 is signed off (run r11). A1 is not: its flow reads a setup miss of 1.451 ns at the underflow flag inside the block, and its whole sign-off has not finished.
+- A0 is signed off (run r11). A1 is not: its flow reads a setup miss of 1.451 ns at the underflow flag inside the block, and its whole sign-off has not finished. [[sign-off r13]]
 - The GDS also holds the kit's unused standard cells as top cells of their own. A merge takes ``iowa_mqm`` as the block's top.
