@@ -351,6 +351,10 @@
           q++;
         end
 
+    // an enqueue and a pop of each queue in one cycle, which leave its count as it was
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      hazard_case(queue, 1, 0, 0);
+
     for (int spacing = 1; spacing <= 6; spacing++) begin
       departure_case(spacing, 2);
       departure_case(spacing, 3);
@@ -507,14 +511,14 @@
     $display("FIGURE one_bank_copies_per_cycle %0.4f", rate);
     drain(4000);
 
-    // two copies per packet with every handle in one bank: departures and closes ask that bank for
+    // two copies per packet with every handle in bank 3: departures and closes ask that bank for
     // 1.5 writes a cycle, so its write queue fills and closes must wait
     stream_defaults();
     gen_multicast_percent = 100;
     gen_groups = '{9, 10, 11, 12};
     gen_ingress = 15;
     handle_mode = 2;
-    handle_bank = $urandom_range(3, 0);
+    handle_bank = 3;
     enq_stream = 1;
     wait_cycles(400);
     measure(1500, rate, unused);
@@ -568,12 +572,12 @@
 
     // every free slot now sits on the free lists
     //
-    // two allocator faults cannot be seen at the ports, so no run looks for them. A pop of a bank-3
-    // slot that waits for every link read, not only for one of bank 3, still keeps up with the walk:
-    // each link read belongs to a dequeue whose slot is released and taken before any popped slot, so
-    // the cycles without a link read cover every pop that the walk needs, and the popped-slot buffer
-    // covers the lag. list_busy without its reset is cleared at the first clock edge of any legal
-    // rst_n, because the clock runs through the reset and the cleared list counts allow no pop.
+    // three faults cannot be seen at the ports, so no run looks for them. list_busy without its reset
+    // is cleared at the first clock edge of any legal rst_n, because the clock runs through the reset
+    // and the cleared list counts allow no pop. A link bank that also reads for the pops of the other
+    // banks changes only its own read data, which is taken two cycles after a read of that bank alone,
+    // and a link read in the same cycle keeps the address. An input register that loads enq_data in
+    // every cycle differs only while input_valid is low, when nothing takes input_data.
     stream_defaults();
     enq_stream = 1;
     sched_on = 1;
@@ -634,6 +638,26 @@
     drain(2 * copies * (last - first + 1) + 2000);
   endtask
 
+  // refill_link_read: the batch that took every slot ended on the fresh count, so the free lists give
+  // those slots back one a cycle in bank order 3, 2, 1, 0, and the popped-slot buffer holds one slot.
+  // Copy six gets a slot of bank 1, and the link read of the request for its queue meets the pop of a
+  // bank-3 slot, which must not wait. A pop of bank 1 in that cycle waits for port B and, with one
+  // slot buffered, holds the walk for a cycle, so the request is kept off those cycles.
+  task automatic refill_link_read();
+    int e;
+    sched_on = 0;
+    e = cycle + 1;
+    for (int i = 0; i < 4; i++)
+      enq_fifo.push_back(descriptor(0, 70 + i, 64, 0, 0, 0, 0));
+    for (int i = 0; i < 2; i++)
+      enq_fifo.push_back(descriptor(0, 5, 64, 0, 0, 0, 0));
+    for (int i = 0; i < 60; i++)
+      enq_fifo.push_back(descriptor(0, 10 + i % 50, 64, 0, 0, 0, 0));
+    req_plan[e + 19] = 5;
+    wait_walk_idle();
+    drain(2000);
+  endtask
+
   task automatic test_depth();
     max_cycles = 90000;
     start_up();
@@ -643,6 +667,7 @@
     for (int first = 0; first < NUM_QUEUES; first += 15)
       depth_batch(first, (first + 14 < NUM_QUEUES) ? first + 14 : NUM_QUEUES - 1, 129);
     depth_batch(NUM_QUEUES / 2, NUM_QUEUES / 2, NUM_SLOTS);
+    refill_link_read();
     check_counters();
   endtask
 
@@ -698,8 +723,9 @@
       r = null;
       axi_jitter = 0;
       for (int q = 0; q <= NUM_QUEUES; q++) begin
+        // a nonzero profile, because 0 also reads back from a queue whose profile takes no write
         if (q < NUM_QUEUES) begin
-          w = write_op(QUEUE_PROFILE_BASE + 4 * q, $urandom, 4'hF);
+          w = write_op(QUEUE_PROFILE_BASE + 4 * q, $urandom | (1 << $urandom_range(2, 0)), 4'hF);
           write_ops.push_back(w);
         end
         if (q > 0) begin
