@@ -126,3 +126,8 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
      - major
      - The A1 patch registers the zero read twice on its way (``underflow_seen`` beside the copy counts, ``underflow`` halfway), and the flag sits in the register file, so each half of the way has a cycle of its own through spare inverters. The flag reads 1 two cycles later, as the A1 interface states. The event bypass drives its new loads from local spare inverters and two and gates.
      - errors and hazards runs with ``+a1`` (flag held at 0 and flag set by a counted departure both caught); the equivalence check of the A1 netlist; A1's sign-off run r13
+   * - R23
+     - A probe of the depth run: after all 2,048 slots have been taken and freed, a full-rate refill has one slot in the popped-slot buffer. A dequeue's link read that meets a pop of its own bank makes the pop wait for port B, and the walk stops for one cycle with about 2,045 slots free. With the probe's request moved from e+12 to e+28 of its case, the exact event check failed at every fourth offset (4k+1). The plan said that the buffer covers such a wait.
+     - minor
+     - No RTL change under the freeze. The plan and the IOWA-MQM interface state the one-cycle delay among the walk's delays. The reference model still holds the walk exact here, so the depth run's ``refill_link_read`` case keeps its request off those offsets, and the stall stays a listed weakness of the testbench.
+     - not covered by a passing run; the probe's failing offsets are recorded here

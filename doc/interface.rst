@@ -76,7 +76,7 @@ Each queue has a 3-bit profile number (``QUEUE_PROFILE``). A copy is admitted wh
 
 Copies of one queue are sent in the order in which they were admitted. Copies of one packet are admitted in ascending port order, and packets in their order on ``enq_``.
 
-With the enqueue pipeline idle, the first copy of a descriptor taken in cycle E is written into its queue in cycle E+7, and copy k (k = 0 for the first issued, dropped copies included) in cycle E+7+k. Unicast descriptors take the same time. Later descriptors follow the last copy of the one before without a gap. A register access to the group-table bank of a lookup, a full copy-count write queue, a lack of free descriptor slots, and a free FIFO without room for the handle that a packet's last copy may free each delay the walk, and no copy is dropped for want of a slot. The last of these holds while ``free_ready`` has kept the free FIFO nearly full, so the walk then stops together with ``enq_ready`` and ``deq_req_ready``.
+With the enqueue pipeline idle, the first copy of a descriptor taken in cycle E is written into its queue in cycle E+7, and copy k (k = 0 for the first issued, dropped copies included) in cycle E+7+k. Unicast descriptors take the same time. Later descriptors follow the last copy of the one before without a gap. A register access to the group-table bank of a lookup, a full copy-count write queue, no descriptor slot at hand (none in the recycle FIFO, the popped-slot buffer or the never-used count, which also happens for a cycle now and then while the free lists refill after every slot has been in use), and a free FIFO without room for the handle that a packet's last copy may free each delay the walk, and no copy is dropped for want of a slot. The last of these holds while ``free_ready`` has kept the free FIFO nearly full, so the walk then stops together with ``enq_ready`` and ``deq_req_ready``.
 
 Queue events (``event_``)
 -------------------------

@@ -267,7 +267,7 @@ Banking
    Banks are chosen by the low bits of slot, handle or group, so that slots counted up from reset and handles handed out in order spread over all banks.
 
 Slots
-   A slot is freed at the end of R+2, after its descriptor read has been latched, and enters the recycle FIFO. With the recycle FIFO, one enqueue and one dequeue per cycle need no free-list access. A free list takes a pop only when enqueues outpace dequeues and a push only in the opposite case. A free list is a stack linked through the link memory, and a pop's new head is known only two cycles after its read. There are therefore two lists, which take pushes and pops alternately whatever bank a slot is in, and the four-entry popped-slot buffer covers a pop that waits a cycle for port B of its bank. A push uses port A of its bank, or port B when the EW link write holds port A, and waits in the recycle FIFO while both are busy.
+   A slot is freed at the end of R+2, after its descriptor read has been latched, and enters the recycle FIFO. With the recycle FIFO, one enqueue and one dequeue per cycle need no free-list access. A free list takes a pop only when enqueues outpace dequeues and a push only in the opposite case. A free list is a stack linked through the link memory, and a pop's new head is known only two cycles after its read. There are therefore two lists, which take pushes and pops alternately whatever bank a slot is in, and the four-entry popped-slot buffer covers a pop that waits a cycle for port B of its bank. The buffer does not cover it while the free lists refill at full rate after every slot has been in use, since the buffer then holds one slot, and such a pop holds the walk for one cycle (finding R23). A push uses port A of its bank, or port B when the EW link write holds port A, and waits in the recycle FIFO while both are busy.
 
 Copy counts
    Packets that made one copy never touch the copy-count memory, so closes come at most every second cycle. Port B of a count bank takes departure reads. Port A takes close writes, write-backs and the zeroing sweep through a four-entry write queue for each bank, which merges writes to one handle and drains one entry a cycle. A close waits (S4) while its bank's queue is full. A write-back is never refused, because at most one arrives a cycle and the queue drains one entry in that same cycle. The decrement to zero is written, so that a later departure of a freed handle reads zero.
