@@ -19,3 +19,23 @@ iowa_mqm,setup_slack_ns,0.056625
 iowa_mqm,synth_cells,87424
 iowa_mqm,timed_endpoints,72722
 iowa_mqm,wire_length_um,9.7021e+06
+iowa_mqm_a1,bench_dequeued_per_cycle,1
+iowa_mqm_a1,bench_enqueued_per_cycle,1
+iowa_mqm_a1,bench_inorder_copies_per_cycle,1
+iowa_mqm_a1,bench_one_bank_copies_per_cycle,0.9974
+iowa_mqm_a1,bench_one_bank_mixed_per_cycle,1
+iowa_mqm_a1,bench_one_bank_two_copy_per_cycle,0.8951
+iowa_mqm_a1,bench_refill_enqueued_per_cycle,1
+iowa_mqm_a1,cell_area_um2,1.81822e+06
+iowa_mqm_a1,core_area_um2,5.84163e+06
+iowa_mqm_a1,die_area_um2,5.95408e+06
+iowa_mqm_a1,excepted_endpoints,8
+iowa_mqm_a1,exceptions,6
+iowa_mqm_a1,hold_slack_ns,0.039604
+iowa_mqm_a1,max_delays_ns,7.8
+iowa_mqm_a1,period_ns,7.8125
+iowa_mqm_a1,power_mw,53.0457
+iowa_mqm_a1,setup_slack_ns,0.053174
+iowa_mqm_a1,synth_cells,87405
+iowa_mqm_a1,timed_endpoints,72734
+iowa_mqm_a1,wire_length_um,9.71931e+06
