@@ -3,7 +3,7 @@ IOWA-MQM integration
 
 IOWA-MQM is placed in the chip as one hard block, ``iowa_mqm``, in IHP SG13G2. Its die is 3,439.20 × 1,731.24 um (5.954 mm2) with 18 SRAM macros inside, its data pins are on the south edge and its register port, clocks, resets and scan pins on the west edge. The chip connects its supplies on TopMetal2 and routes nothing across it. Revision A0 is the base layout and revision A1 a metal-only respin with the same outline and pins.
 
-A0 is signed off by run r11 (layout of commit 4f06c96). [[sign-off r13]] Figures that name run r11 come from it. The figures of the views come from run r13, a ``make signoff`` of a clean checkout of commit 4234422, whose A0 layout is bit-identical to that of run r11 (the same final DEF and netlist) and whose A1 layout was made by that commit's A1 scripts (the r13 views). The few figures that still come from sign-off run r08 or from the views of its layout (the r08 views, runs/README.rst, Hand-off views) name that run. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
+A0 and A1 are signed off by run r13, a ``make signoff`` of a clean checkout of commit 4234422 that ends in SIGNOFF PASS for both (A0 was first signed off by run r11, commit 4f06c96). Figures that name run r11 come from it. The figures of the views come from run r13, a ``make signoff`` of a clean checkout of commit 4234422, whose A0 layout is bit-identical to that of run r11 (the same final DEF and netlist) and whose A1 layout was made by that commit's A1 scripts (the r13 views). The few figures that still come from sign-off run r08 or from the views of its layout (the r08 views, runs/README.rst, Hand-off views) name that run. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
 
 Clocks
 ------
@@ -336,5 +336,6 @@ Known limits
 
 - When every live handle sits in one copy-count bank, that bank's write port carries one write for each departure and one for each close, and packets of m copies flow at m / (m + 1) copies a cycle (2/3 for two copies). Writes that merge raise the rate. The bench measured 0.916 copies a cycle for two-copy packets and 0.999 for mixed traffic in one bank (run r08). Handles spread over the banks flow at one copy a cycle.
 - The scheduler must not name one queue in two consecutive cycles. Such a request is answered as empty and leaves the queue unchanged.
-- A0 is signed off (run r11). A1 is not: its flow reads a setup miss of 1.451 ns at the underflow flag inside the block, and its whole sign-off has not finished. [[sign-off r13]]
+- A0 and A1 are signed off at the same targets (run r13: setup +0.057 and +0.053 ns at the slow corner, hold +0.040 ns at the fast corner). In A1 the UNDERFLOW flag reads 1 from the third cycle after the count check that found the zero, because the event passes two registers on its way across the block.
+- While the free lists refill at full rate after every descriptor slot has been in use, a dequeue's link read can hold the walk for one cycle (IOWA-MQM design review record, R23). Enqueue events are then one cycle later than the idle pipeline gives.
 - The GDS also holds the kit's unused standard cells as top cells of their own. A merge takes ``iowa_mqm`` as the block's top.

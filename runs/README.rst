@@ -18,8 +18,9 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r11_signoff_pass.rst``: the first sign-off that passes, on the layout of commit 4f06c96; the figures of the README.
 - ``r12_a1_signoff.rst``: the sign-off of A1 built on the layout of run r11.
 - ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
+- ``r13_make_signoff.rst``: ``make signoff`` from a clean checkout of commit 4234422, A0 and A1 with the project's own checks, and the release runs that followed; the figures of the README.
 
-``signoff.csv`` is written by ``signoff run --record`` (run r11) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``.
+``signoff.csv`` is written by ``signoff run --record`` (run r13, A0 and A1) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``.
 
 Failing runs of the project's own layout checks
 -----------------------------------------------

@@ -10,3 +10,5 @@ r08,ea09569,NUM_QUEUES 144 frozen outline,whole sign-off,-0.267,,0.036,,0,181560
 r09,4c52e7b,NUM_QUEUES 144 frozen outline,detailed route and routed repair,0.029,0.00,0.059,,0,1783187,113042,r09_spares.rst
 r11,4f06c96,NUM_QUEUES 144 frozen outline,whole sign-off,0.057,,0.040,,0,1818220,,r11_signoff_pass.rst
 r12,4f06c96 + A1 scripts,A1 metal-only,whole sign-off,-1.480,,,,0,,,r12_a1_signoff.rst
+r13,4234422,NUM_QUEUES 144 frozen outline,make signoff from a clean checkout: whole sign-off of A0,0.057,,0.040,,0,1818221,113051,r13_make_signoff.rst
+r13,4234422 A1 scripts,A1 metal-only,make signoff from a clean checkout: whole sign-off of A1,0.053,,0.040,,0,1818221,113051,r13_make_signoff.rst
