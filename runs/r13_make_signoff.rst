@@ -42,3 +42,20 @@ Before the run
 --------------
 
 The A1 scripts of this run replace those of run r12. The underflow event now passes two spare registers on its way across the core (finding R22), and the event bypass drives its new loads from local spare inverters. In the working tree the flow read +0.041 ns of setup and +0.044 ns of hold over the whole A1 layout, and sign-off's slack and electrical checks alone read +0.053 ns and +0.040 ns with every electrical item passing. A second try of the event bypass had loaded the AD decision's nand2 with 1.7 mm of wire, which cost A0's allocator paths 0.6 ns (−0.565 ns at ``free_slots[10]``) while every changed endpoint met, so each script now fails when the whole design's slack falls below zero.
+
+Release runs
+------------
+
+``make release THREADS=8`` then ran sign-off's release bars in the working tree on the builds of the same layouts (A0's final DEF and netlist and A1's final DEF have the clean build's checksums), with the testbench of commit 7b81e23, whose new tests catch the earlier survivors. Both end in SIGNOFF PASS with nothing open: A0 with 30 checks (tree of commit cb09436), A1 with 31 (tree of commit d8f20d0), the lock and record checks among them. The commits between them change only records and documents.
+
+=================================  =====================  =====================
+Item                               A0 release             A1 release
+=================================  =====================  =====================
+verdict                            PASS, 30 checks        PASS, 31 checks
+setup, hold                        +0.057 ns, +0.040 ns   +0.053 ns, +0.040 ns
+mutants, all and control           29 of 30, 20 of 20     29 of 30, 20 of 20
+coverage, lines and branches       98.9%, 98.2%           98.9%, 98.3%
+record (figures within 2%)         pass                   pass
+=================================  =====================  =====================
+
+The survivor left in each level's default draw is the allocator's ``list_busy`` without its reset, which a legal reset clears at its first clock edge. ``make release`` took 3,963 s. CI passed on a clean clone of commit d8f20d0 in 1,788 s while the release ran beside it.

@@ -1,57 +1,62 @@
 # IOWA-MQM
 
-IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle from the buffer manager, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against one of eight threshold profiles, links admitted copies into its egress queues, and answers the egress scheduler's dequeue requests in exactly five cycles. A stored packet's handle goes back to the buffer manager once its last copy has left. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. Revision A0 is the base layout, and A1 will be a metal-only respin of it.
+IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle from the buffer manager, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against one of eight threshold profiles, links admitted copies into its egress queues, and answers the egress scheduler's dequeue requests in exactly five cycles. A stored packet's handle goes back to the buffer manager once its last copy has left. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. Revision A0 is the base layout. Revision A1 is a metal-only respin of it with two changes: an event in the cycle of the tail write with a head bypass for the next dequeue, and a sticky copy-count underflow flag.
 
-![Routed layout, run r11](runs/r11_final.png)
+![Routed layout of A0, run r11 (A1 differs only in its wires)](runs/r11_final.png)
 
-The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R21) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`.
+The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R23) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`.
 
-## Status
+## Release 1.0
 
-Revision A0 is signed off. Run r11 (layout of commit 4f06c96, `signoff run signoff/iowa_mqm.toml --record`) ends in SIGNOFF PASS with 29 checks passed, no `[[retimed]]` entry and nothing of A0's sign-off in `signoff/pending`. The same commit passed `.ci/run` on a clean clone in 808 s. RTL freeze holds with two changes since, each for a report of its own (`doc/plan.rst`, RTL freeze). The outline is frozen at a core of 3,419.04 x 1,708.56 um and a die of 3,439.20 x 1,731.24 um. Figures below are sign-off's, from run r11, unless another run is named.
+Release 1.0 is made, and both levels are signed off at every target. `make signoff` on a clean checkout of commit 4234422 (run r13) ends in SIGNOFF PASS for A0 and A1 with every own check passing, and `make release` (sign-off's release bars, nothing open) then ends in SIGNOFF PASS for both: A0 with 30 checks on the tree of commit cb09436 and A1 with 31 on that of commit d8f20d0, which hold the same design, testbench, scripts and configuration (the commits between change only records and documents). Release 1.0 is the commit that brings this section. CI (`.ci/run`) passed on a clean clone of commit d8f20d0.
 
-| Target | Specification | A0 measured (r11) | A1 |
+Figures below are sign-off's from run r13, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit 4234422 (A0 and A1, one whole sign-off run of each), unless another run is named. A0's layout in r13 is bit for bit that of run r11 (commit 4f06c96). The outline is frozen at a core of 3,419.04 x 1,708.56 um and a die of 3,439.20 x 1,731.24 um.
+
+| Target | Specification | A0 (r13) | A1 (r13) |
 |---|---|---|---|
-| Core clock, slow corner, setup uncertainty 0.23 ns | 7.8125 ns | +0.057 ns setup | -1.480 ns on 2 endpoints at the underflow flag (sign-off run r12) |
-| Hold, uncertainty 50 ps | met at every corner | +0.040 ns | met (r12) |
-| Throughput | 1 copy enqueued and 1 descriptor dequeued a cycle | 1.0 and 1.0 | bench passes every run under the A1 rules |
-| Instances | about 105,000 | 113,051 routed without fillers, 87,424 synthesized | no instance added or moved |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (frozen among them) |
+| Core clock, slow corner, setup uncertainty 0.23 ns | 7.8125 ns | +0.057 ns setup | +0.053 ns setup |
+| Hold, uncertainty 50 ps | met at every corner | +0.040 ns | +0.040 ns |
+| Throughput | 1 copy enqueued and 1 descriptor dequeued a cycle | 1.0 and 1.0 | 1.0 and 1.0 under the A1 rules |
+| Instances | about 105,000 | 113,051 routed without fillers, 87,424 synthesized | the same; no instance added, removed, resized or moved |
 | SRAMs | 18 | 18 | 18 |
-| Outline | 2:1 rectangle, frozen | die 5,954,081 um2 (the locked goal) | A0's, kept by `[frozen]` |
-| Spare cells | about 2% of cell area, 200 um reach | 2.06% in 113 clusters, farthest cell 134.8 um | 22 gates a change |
-| Static IR drop | 3% per rail | 0.26% VDD (3.09 mV), 0.16% VSS | pass (r12) |
-| Clock slew | 150 ps | 94.6 ps at typical | pass (r12) |
-| DRC, LVS, antenna | clean | pass (the kit's main rules; extra rules and density not run) | pass (r12); GDS XOR: nothing changed outside Metal1 to TopMetal2; frozen check: no cell added, removed, resized or moved |
-| Port budgets, AXI4-Lite, scan shift | as locked | sdc, constrained, exceptions and electrical pass, a buffer at every port | A0's pins and budgets (view check) |
-| Coverage | 90% lines and branches | 98.9% and 98.2% | 98.9% lines (one run at an earlier base) |
-| Mutants | the locked bars | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 (default draw) |
-| Power | reported | 53.0 mW | pass (r12) |
-| A1 reserve on the AD decision and DQ head paths | 0.5 ns | 0.928 and 0.974 ns (`make a1-reserve`) | |
+| Outline | 2:1 rectangle, frozen | die 5,954,081 um2 (the locked goal) | A0's, kept by the frozen check |
+| Spare cells | about 2% of cell area, 200 um reach | 2.06% in 113 clusters, farthest cell 134.8 um | 25 gates for the event and head bypass, 29 for the underflow flag (limit 30 each) |
+| Static IR drop | 3% per rail | 0.26% VDD (3.09 mV) | 0.26% VDD (3.09 mV) |
+| Clock slew | 150 ps | 94.6 ps | 94.6 ps |
+| Electrical (slew, load, fanout) | the kit's limits | pass | pass |
+| DRC, LVS, antenna | clean | pass (the kit's main rules) | pass; GDS XOR: no change outside Metal1 to TopMetal2 |
+| Port budgets, AXI4-Lite, scan shift | as locked | sdc, constrained, exceptions and electrical pass, a buffer at every port | the same checks pass; A0's pins and budgets (view check) |
+| Coverage | 90% lines and branches | 98.9% and 98.2% | 98.9% and 98.3% |
+| Mutants | the locked bars | 29 of 30 and 20 of 20 (release run) | 29 of 30 and 20 of 20 (release run) |
+| Power, typical, bench workload | reported | 53.0 mW | 53.0 mW |
+| A1 reserve on the AD decision and DQ head paths | 0.5 ns | 0.928 and 0.974 ns (`make a1-reserve`) | used by A1's gates; A1's own paths meet with 0.283 ns or more in the flow |
 
-Closed: the specification and models, the RTL and testbench, synthesis, floorplan, grid, scan, spares, placement, clock trees, routing, the routed repair, GDS and A0's whole sign-off; the flow's correlation with sign-off (run r10: the flow reads sign-off's worst 100 endpoints at most 0.013 ns kinder in setup and 0.014 ns in hold on the layout of commit b6f730d); the hand-off views of A0 with their check; the A1 patches with their bench runs; the A1 scripts (22 spare gates for each change, no cell moved or added, GDS XOR clean, the routed A1 netlist proved equal to the patched RTL).
+Closed: the specification and models, the RTL and testbench, synthesis, floorplan, grid, scan, spares, placement, clock trees, routing, the routed repair and GDS; A0's sign-off (runs r11 and r13); the flow's correlation with sign-off (run r10: the flow reads sign-off's worst 100 endpoints at most 0.013 ns kinder in setup and 0.014 ns in hold); the A1 patches with their bench runs; the two A1 scripts (no cell moved or added, GDS XOR clean, the routed A1 netlist proved equal to the patched RTL), A1's sign-off (run r13), the hand-off views of A0 and A1 with their check; `make signoff` as one command from a clean checkout; CI, which also applies both A1 scripts to its own routed layout.
 
-Open, each in `signoff/pending` where sign-off judges it:
-- A1 is not signed off. Run r12 (`make a1-signoff` on the layout of commit 4f06c96 with both scripts) ends in SIGNOFF FAIL with 28 checks passed: setup misses by 1.480 ns on 2 endpoints into the underflow flag's spare flop, and 14 slew, load and fanout items fail on the nets that the underflow script routes across the core. `count_read_zero` arrives at about 7.6 ns beside the copy-count columns and the flag's clear comes from the register file at the other end, so no single spare flop sits within reach of both. The A1 reserve report took its underflow estimate against the error flags' required time, which does not show this. Release 1.0 is not made.
-- `make signoff` was not run as one command. A0's sign-off (r11), CI and the A1 build, XOR and equivalence were run separately on commit 4f06c96.
-- Placement alone reads -0.048 ns at the slow corner before the clock-tree stage's repair (a stage gate of the flow, listed in `signoff/pending`).
-- The spread of clk's registers is 0.379 ns at slow, against the tree's own 0.15 ns aim (0.593 ns before the fixes of finding R19); the free branches into the channels go through weak buffers in a zigzag across the channel. The specification sets no limit, and sign-off's clock check passes.
-- Mutants: one survivor in each set (allocator `list_busy` without its reset, bank 3's `read_here` stuck at 1), listed with reasons in the testbench; a second draw on A1 left three more in A0 logic that have no new test.
-- Not run: DRC's extra rules and density, A1's power and drop, timing across a hierarchy with the views.
+Open and known weaknesses:
+- Nothing of either level's sign-off is open: `signoff/pending` holds only the flow's own placement gate below.
+- Placement alone reads -0.048 ns at the slow corner before the clock-tree stage's repair (a stage gate of the flow, listed in `signoff/pending`); the routed layout meets timing.
+- The spread of clk's registers is 0.379 ns at slow (r13, `make clock-tree`), against the tree's own 0.15 ns aim; the free branches into the channels go through weak buffers in a zigzag across the channel. The specification sets no limit, and sign-off's clock check passes.
+- A one-cycle walk stall while the free lists refill after every slot has been in use (finding R23) was found by a probe of the depth run. The specification now lists it among the walk's delays, but the reference model still holds the walk exact there, so the depth run keeps its request off the affected cycles.
+- Mutant survivors that change no output keep their reasons in `tb/iowa_mqm_tests.svh`: the allocator's `list_busy` without its reset (default draw), and with `--seed 2` bank 0's `pop_here` reading for other banks and `input_data` loaded while idle. The survivors of earlier draws (queue 102's `profile_hit`, bank 3's `read_here`, bank 3's write-queue value bit, queue 82's dequeue hit) now have tests that catch them.
+- Not run: DRC's extra rules and density (the configuration leaves them out, as the release runs do at this size), timing across a hierarchy with the views (no chip has timed the block yet), and a comparison of the views' SPEF with sign-off's since the r08 views.
 
-The project's own checks (layout of commit 4f06c96 unless named):
+The project's own checks (run r13 unless named):
 
 | Check | Command | Result |
 |---|---|---|
-| scan shift through every chain, in the simulator | `make scan` | pass in CI on its own build of the same commit |
+| scan shift through every chain, in the simulator | `make scan` | A0 and A1 pass: 16 chains, 14,054 scan flops |
 | no control output unknown after reset, four-state | `make xcheck` | pass |
-| clock skew and insertion delay at every corner | `make clock-tree` | clk 2.44 ns mean at slow, spread 0.379 ns; axi_clk 0.037 ns ahead of it; reported, no limit set |
+| clock skew and insertion delay at every corner | `make clock-tree` | pass; clk 2.44 ns mean at slow, spread 0.379 ns; axi_clk 0.037 ns ahead of it |
 | spare share, mix, reach, clock leaves and chains | `make spares` | pass |
-| outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass in CI |
+| outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass on the final DEF |
 | slack of the paths that A1 lengthens | `make a1-reserve` | 0.928 and 0.974 ns, pass |
-| hand-off views against the layout and the budgets | `make check-views` | pass (least input margin 0.610 ns, least output margin 1.198 ns); A1: pass on its first build |
+| hand-off views against the layout and the budgets: LEF size and pins against the DEF, pin order, both netlists, the Liberty ports of each corner, the plan's budgets against the constraints, the slow model's port arcs within their budgets, every connected net in each SPEF with its corner's factor, the GDS top cell | `make check-views` | A0 and A1 pass (least input margin 0.610 and 0.611 ns, least output margin 1.198 and 1.197 ns) |
 | A1 GDS against A0 | `make a1-xor` | no change outside Metal1 to TopMetal2 |
+| whole-design slack after each A1 script | `make a1-layout` | +0.041 ns setup, +0.044 ns hold in the flow |
 
-Each was seen to fail on a bad input (`tools/README.rst` and `runs/README.rst` give those runs). The design is one flat level, so flat timing across a hierarchy does not apply.
+Each was seen to fail on a bad input (`tools/README.rst` and `runs/README.rst` give those runs, and `eco/README.rst` the A1 faults). The design is one flat level, so flat timing across a hierarchy does not apply inside it.
 
 ## Building
 
@@ -59,7 +64,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks (808 s on 8 threads at commit 4f06c96) |
+| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check (1,788 s on 8 threads for commit d8f20d0, on a clean clone with an empty HOME, beside a sign-off run) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
 | `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, SDC, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
 | `make a1-rtl`, `sim-a1`, `bench-a1` | the A1 patches in `eco/` applied to a copy of the sources, and its bench runs |
@@ -68,6 +73,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 | `make scan`, `clock-tree`, `spares` | the project's own checks of a layout |
 | `make model` | the protocol models, outside CI |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
-| `make signoff` | A0 and A1 from a clean build: GDS, views, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record) |
+| `make signoff` | A0 and A1 from a clean build: GDS, views, A1's scripts, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record); about 1 h 44 min (run r13) on 8 threads |
+| `make release` | sign-off's release bars on both levels, on the builds that `make signoff` left |
 
 CI runs `.ci/run`, which calls `make check`.
