@@ -102,7 +102,7 @@ the LEF missing                                        ``check files: FAIL, miss
 
 Each of those runs exited with 1, and ``check views: FAIL`` closed it.
 
-The A1 scripts' own checks failed as they should on spoiled runs made by scratch copies outside the repository. A copy of the event and bypass script that moved one filler cell by one site before routing stopped with ``eco: a1_event_bypass changed the placement: FILLER_0_0 moved or changed`` and wrote no database. A copy of the underflow script given a limit of 20 gates stopped with ``eco: a1_underflow needs 22 gates, over its limit of 20``. The equivalence check of ``make a1-equiv``, given the routed A1 netlist and the unpatched A0 RTL, found them not equivalent (exit 1, and ``equivalence: exit 1, not proved`` from the make rule), where the patched RTL is proved equal.
+The A1 scripts' own checks failed as they should on spoiled runs made by scratch copies outside the repository. A copy of the event and bypass script that moved one filler cell by one site before routing stopped with ``eco: a1_event_bypass changed the placement: FILLER_0_0 moved or changed`` and wrote no database. A copy of the underflow script given a limit of 20 gates stopped with ``eco: a1_underflow needs 22 gates, over its limit of 20``. The equivalence check of ``make a1-equiv``, given the routed A1 netlist and the unpatched A0 RTL, found them not equivalent (exit 1, and ``equivalence: exit 1, not proved`` from the make rule), where the patched RTL is proved equal. The whole-design slack check at the end of each script failed on a scratch copy of the event bypass script that took admit's earliest inverted copy, the AD decision's nand2, as the source of its local inverters: ``eco: a1_event_bypass leaves worst slack -0.576 ns setup and 0.044 ns hold over the whole design`` and ``eco: a1_event_bypass misses timing, -0.576 ns setup and 0.044 ns hold`` (exit 1), where the committed script leaves +0.042 ns.
 
 Failing runs of the timing comparison and the A1 reserve report
 ----------------------------------------------------------------
