@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import tkinter
@@ -12,6 +13,7 @@ CAPACITANCE_SCALE = {"slow": 1.12, "typical": 1.0, "fast": 0.88}
 
 # positions in um, budgets in ns
 POSITION_TOLERANCE = 0.0005
+
 PLAN_TOLERANCE = 0.01
 
 
@@ -649,6 +651,250 @@ def check_gds(views, design, die):
            f"top cell {design} over the die, and {len(spare_tops)} unused kit cells as tops of their own")
 
 
+# timing reports of scripts/view_timing.tcl
+
+MODES = ["func", "shift"]
+COMPARED_CORNERS = ["slow", "fast"]
+SLACK_TOLERANCE = 1e-6
+MACHINE_TEXT = re.compile(r"^\s*source\b|/opt/|/var/|/work/|/home/|/tmp/|\bbuild/|::env|at_mean_arrival|mean_clock_arrival", re.M)
+
+
+def read_timing(path):
+    text = read_text(path)
+    lines = text.splitlines()
+    if not lines or lines[-1] != "end":
+        raise CannotRead(f"{path} has no end line, the timing session did not finish")
+    report = {"worst": {}, "ports": {"derated": {}, "plain": {}}, "reference": {}}
+    for line in lines[:-1]:
+        words = line.split()
+        if words[:1] in (["corner"], ["sdc"]):
+            report[words[0]] = words[1]
+        elif words[:2] == ["worst", "setup"] and len(words) == 5:
+            report["worst"]["derated"] = (float(words[2]), float(words[4]))
+        elif words[:3] == ["plain", "worst", "setup"] and len(words) == 6:
+            report["worst"]["plain"] = (float(words[3]), float(words[5]))
+        elif words[:1] == ["reference"] and len(words) == 4:
+            report["reference"][words[1]] = (words[2], float(words[3]))
+        elif words[:1] in (["derated"], ["plain"]) and len(words) == 7:
+            values = [None if value in ("none", "Inf", "-Inf", "inf", "-inf") else float(value) for value in words[3:]]
+            report["ports"][words[0]][words[1]] = (words[2], values)
+        else:
+            raise CannotRead(f"{path}: line not read: {line}")
+    if not report["ports"]["derated"] or "derated" not in report["worst"]:
+        raise CannotRead(f"{path} has no port slacks")
+    return report
+
+
+def check_standalone_sdc(sdc_dir, design, timing, netlist_ports):
+    for mode in MODES:
+        for corner in CORNERS:
+            path = sdc_dir / f"{design}_{mode}_{corner}.sdc"
+            text = read_text(path)
+            found = sorted(set(match.group(0).strip() for match in MACHINE_TEXT.finditer(text)))
+            result(f"sdc_text_{mode}_{corner}", not found,
+                   f"{path.name} names {', '.join(found)}" if found else
+                   f"{path.name} sources nothing and names no path of the build machine")
+        for corner in COMPARED_CORNERS:
+            project = read_timing(timing / f"project_{mode}_{corner}.txt")
+            alone = read_timing(timing / f"standalone_{mode}_{corner}.txt")
+            problems = []
+            if project.get("corner") != corner or alone.get("corner") != corner:
+                problems.append(f"reports of corners {project.get('corner')} and {alone.get('corner')}")
+            expected = {name for name in netlist_ports if name not in ("clk", "axi_clk")}
+            for label, report in (("project", project), ("standalone", alone)):
+                missing = expected - set(report["ports"]["derated"])
+                if missing:
+                    problems.append(f"{label} report lacks {shorten(missing)}")
+            largest = 0.0
+            differing = []
+            for port, (direction, values) in project["ports"]["derated"].items():
+                other = alone["ports"]["derated"].get(port)
+                if other is None:
+                    continue
+                for first, second in zip(values, other[1]):
+                    if (first is None) != (second is None):
+                        differing.append(port)
+                    elif first is not None:
+                        gap = abs(first - second)
+                        largest = max(largest, gap)
+                        if gap > SLACK_TOLERANCE:
+                            differing.append(port)
+            worst_gap = max(abs(a - b) for a, b in zip(project["worst"]["derated"], alone["worst"]["derated"]))
+            if worst_gap > SLACK_TOLERANCE:
+                problems.append(f"whole-design slack differs by {worst_gap:.6f} ns")
+            if differing:
+                problems.append(f"port slack differs at {shorten(set(differing))} (up to {largest:.6f} ns)")
+            setup, hold = alone["worst"]["derated"]
+            result(f"standalone_sdc_{mode}_{corner}", not problems, "; ".join(problems) if problems else
+                   f"{len(project['ports']['derated'])} ports, setup and hold slack of each equal with the project's "
+                   f"constraints and with {design}_{mode}_{corner}.sdc (largest gap {largest:.6f} ns; "
+                   f"design setup {setup:.3f} ns, hold {hold:.3f} ns)")
+
+
+# the models against flat timing, at the models' conditions: zero port
+# delays from the clock edge at the port, no driving cells, 10 fF loads
+
+PESSIMISM_BOUND = 0.010
+TOP_DERATE = {"max": 1.05, "min": 0.95}
+
+# the timer keeps times in single precision, 2^-24 of a time near the
+# 15.625 ns period being 1e-6 ns, and a path of a few tens of arcs adds a
+# few tens of such steps; the reports print slack to 1e-6 ns
+TIMER_STEPS = 2e-5
+
+
+def rounding(value):
+    # the writer prints six significant digits
+    if value == 0:
+        return 5e-7 + TIMER_STEPS
+    return 0.5 * 10 ** (math.floor(math.log10(abs(value))) - 5) + TIMER_STEPS
+
+
+def load_axis_error(library, table, load):
+    """Linear interpolation error along the load axis at the clock's zero slew: h^2/8 |f''|."""
+    template = {group.args[0]: group for group in library.find("lu_table_template")}.get(table.args[0])
+    if template is None:
+        return 0.0
+    loads = None
+    position = None
+    for number, key in (("1", 0), ("2", 1)):
+        if "capacitance" in template.attributes.get(f"variable_{number}", ""):
+            index = table.attributes.get(f"index_{number}") or template.attributes.get(f"index_{number}")
+            loads = [float(value) for value in index[0].split(",")]
+            position = key
+    if loads is None or len(loads) < 3:
+        return 0.0
+    rows = [[float(value) for value in row.split(",")] for row in table.attributes["values"]]
+    curve = rows[0] if position == 1 else [row[0] for row in rows]
+    step = next((i for i in range(len(loads) - 1) if load <= loads[i + 1]), len(loads) - 2)
+    middle = min(max(step, 1), len(loads) - 2)
+    slopes = [(curve[i + 1] - curve[i]) / (loads[i + 1] - loads[i]) for i in (middle - 1, middle)]
+    curvature = abs(slopes[1] - slopes[0]) / ((loads[middle + 1] - loads[middle - 1]) / 2)
+    width = loads[step + 1] - loads[step]
+    return width * width / 8 * curvature
+
+
+def compare_arcs(views, design, corner, report, bounded, periods, loads):
+    library = parse_liberty(views / f"{design}_{corner}.lib")
+    cell, ports = liberty_ports(library, design)
+    flat = report["ports"]["derated"]
+    rows = {}
+    for name, pin in ports.items():
+        if name not in flat or name in bounded:
+            continue
+        values = flat[name][1]
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type")
+            clock = timing.attributes.get("related_pin")
+            if clock not in periods:
+                continue
+            for table in timing.groups:
+                if table.kind not in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
+                    continue
+                edge = 0 if "rise" in table.kind else 1
+                load = float(pin.attributes.get("capacitance", 0.0)) + loads.get(name, 0.0)
+                model = table_value(library, table, lambda variable: load if "capacitance" in variable else 0.0)
+                if kind == "setup_rising" and values[edge] is not None:
+                    arcs = [("setup", model, periods[clock] - values[edge], rounding(model))]
+                elif kind == "hold_rising" and values[2 + edge] is not None:
+                    arcs = [("hold", model, -values[2 + edge], rounding(model))]
+                elif kind == "rising_edge":
+                    # the early arcs are the groups with an sdf_cond, and the
+                    # chip's derates apply to both, as to any cell's arcs
+                    error = rounding(model) + load_axis_error(library, table, load)
+                    arcs = []
+                    if "sdf_cond" in timing.attributes:
+                        if values[2 + edge] is not None:
+                            arcs.append(("clock_to_output_min", TOP_DERATE["min"] * model, values[2 + edge],
+                                         TOP_DERATE["min"] * error))
+                    elif values[edge] is not None:
+                        arcs.append(("clock_to_output_max", TOP_DERATE["max"] * model, periods[clock] - values[edge],
+                                     TOP_DERATE["max"] * error))
+                else:
+                    continue
+                for arc, figure, flat_figure, bound in arcs:
+                    # positive differences are pessimistic in the model
+                    gap = figure - flat_figure if arc != "clock_to_output_min" else flat_figure - figure
+                    rows.setdefault(arc, []).append((gap, bound, f"{name} {table.kind}"))
+    return rows
+
+
+def check_model_arcs(views, design, timing, sdc_path, netlist_ports):
+    clocks, uncertainty, loads, delays, held = read_sdc(sdc_path, netlist_ports)
+    bounded = set(re.findall(r"^set_max_delay .*-from \[get_ports (\w+)\]", read_text(sdc_path), re.M))
+    for corner in COMPARED_CORNERS:
+        report = read_timing(timing / f"arcs_{corner}.txt")
+        if report.get("corner") != corner:
+            raise CannotRead(f"arcs_{corner}.txt is a report of corner {report.get('corner')}")
+        rows = compare_arcs(views, design, corner, report, bounded, clocks, loads)
+        problems = []
+        summary = []
+        for arc in ("setup", "hold", "clock_to_output_max", "clock_to_output_min"):
+            found = rows.get(arc, [])
+            if not found:
+                problems.append(f"no {arc} arc compared")
+                continue
+            gaps = [gap for gap, bound, label in found]
+            optimistic = [(gap, bound, label) for gap, bound, label in found if gap < -bound]
+            pessimistic = [(gap, bound, label) for gap, bound, label in found if gap > bound + PESSIMISM_BOUND]
+            for gap, bound, label in optimistic[:3]:
+                problems.append(f"{arc} {label} optimistic by {-gap * 1000:.2f} ps, bound {bound * 1000:.3f} ps")
+            for gap, bound, label in pessimistic[:3]:
+                problems.append(f"{arc} {label} pessimistic by {gap * 1000:.2f} ps")
+            largest = max(found, key=lambda row: abs(row[0]))
+            summary.append(f"{arc} {len(found)} arcs, mean {sum(gaps) / len(gaps) * 1000:+.2f} ps, "
+                           f"worst {largest[0] * 1000:+.2f} ps at {largest[2]}, "
+                           f"bounds {max(bound for gap, bound, label in found) * 1000:.3f} ps optimistic and "
+                           f"{(max(bound for gap, bound, label in found) + PESSIMISM_BOUND) * 1000:.3f} ps pessimistic")
+        result(f"model_arcs_{corner}", not problems, "; ".join(problems) if problems else
+               "model less flat timing, positive where the model is pessimistic: " + "; ".join(summary) +
+               (f"; not compared, bounded by set_max_delay: {', '.join(sorted(bounded))}" if bounded else ""))
+
+        # informative: the same arcs against sign-off's timer
+        other = timing / f"arcs_{corner}_openroad.txt"
+        if other.is_file():
+            rows = compare_arcs(views, design, corner, read_timing(other), bounded, clocks, loads)
+            print(f"note model_arcs_{corner} against OpenROAD's timer: " + "; ".join(
+                f"{arc} mean {sum(g for g, b, l in found) / len(found) * 1000:+.2f} ps, "
+                f"from {min(g for g, b, l in found) * 1000:+.2f} to {max(g for g, b, l in found) * 1000:+.2f} ps"
+                for arc, found in sorted(rows.items())))
+
+
+def check_clock_latency(views, design):
+    for corner in CORNERS:
+        library = parse_liberty(views / f"{design}_{corner}.lib")
+        cell, ports = liberty_ports(library, design)
+        arrival = {}
+        for line in read_text(views / f"{design}_{corner}.clocks").splitlines():
+            words = line.split()
+            if len(words) != 2:
+                raise CannotRead(f"{design}_{corner}.clocks: line not read: {line}")
+            arrival[words[0]] = float(words[1])
+        problems = []
+        details = []
+        for clock in ("clk", "axi_clk"):
+            pin = ports.get(clock)
+            if pin is None or clock not in arrival:
+                problems.append(f"no {clock} pin or mean arrival")
+                continue
+            latency = {}
+            for timing in pin.find("timing"):
+                kind = timing.attributes.get("timing_type", "")
+                if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    for table in timing.groups:
+                        if table.kind == "cell_rise":
+                            latency[kind[:3]] = table_value(library, table, lambda variable: 0.0)
+            if set(latency) != {"min", "max"}:
+                problems.append(f"{clock} has no rising clock tree path in the model")
+                continue
+            mean = arrival[clock]
+            if not latency["min"] <= mean <= latency["max"]:
+                problems.append(f"{clock} mean arrival {mean:.3f} ns outside the model's {latency['min']:.3f} to {latency['max']:.3f} ns")
+            details.append(f"{clock} model {latency['min']:.3f} to {latency['max']:.3f} ns, mean register arrival {mean:.3f} ns "
+                           f"(max path {1000 * (latency['max'] - mean):+.0f} ps from it)")
+        result(f"clock_latency_{corner}", not problems, "; ".join(problems) if problems else "; ".join(details))
+
+
 def attempt(name, action, *needs):
     if any(need is None for need in needs):
         result(name, False, "not checked, an earlier step could not read its input")
@@ -663,7 +909,7 @@ def attempt(name, action, *needs):
 
 
 def check_files(views, design):
-    names = [f"{design}{suffix}" for suffix in (".gds", ".lef", ".v", "_power.v", ".pins")] + ["func.sdc", "shift.sdc"]
+    names = [f"{design}{suffix}" for suffix in (".gds", ".lef", ".v", "_power.v", ".pins")] + [f"{design}_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
     names += [f"{design}_{corner}{suffix}" for corner in CORNERS for suffix in (".lib", ".spef", ".clocks")]
     empty = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
     result("files", not empty, f"missing or empty: {', '.join(empty)}" if empty else f"{len(names)} views in {views}")
@@ -676,6 +922,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--timing", required=True, type=Path)
+    parser.add_argument("--sdc-dir", type=Path, help="the standalone constraints, by default those of the views")
     args = parser.parse_args()
     views, design = args.views, args.design
 
@@ -694,6 +942,9 @@ def main():
     attempt("port_timing", lambda: check_port_timing(views, design, args.plan, args.sdc, ports, connections), netlist)
     attempt("spef", lambda: check_spef(views, design, connections, aliases), netlist)
     attempt("gds", lambda: check_gds(views, design, die), layout)
+    attempt("standalone_sdc", lambda: check_standalone_sdc(args.sdc_dir or views, design, args.timing, ports), netlist)
+    attempt("model_arcs", lambda: check_model_arcs(views, design, args.timing, args.sdc, ports), netlist)
+    attempt("clock_latency", lambda: check_clock_latency(views, design))
 
     if failures:
         print(f"check views: FAIL, {len(failures)} checks failed on {views}")

@@ -107,7 +107,7 @@ read_spef $spef
 # timing with the built tree, one corner a session: with several corners
 # loaded the fast model would take the slow corner's clock-to-output
 set ::clock_tree_built 1
-read_sdc $view_dir/model.sdc
+read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 puts [format "views: %s setup %.3f ns, hold %.3f ns" $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
