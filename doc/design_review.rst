@@ -129,5 +129,5 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
    * - R23
      - A probe of the depth run: after all 2,048 slots have been taken and freed, a full-rate refill has one slot in the popped-slot buffer. A dequeue's link read that meets a pop of its own bank makes the pop wait for port B, and the walk stops for one cycle with about 2,045 slots free. With the probe's request moved from e+12 to e+28 of its case, the exact event check failed at every fourth offset (4k+1). The plan said that the buffer covers such a wait.
      - minor
-     - No RTL change under the freeze. The plan and the IOWA-MQM interface state the one-cycle delay among the walk's delays. The reference model still holds the walk exact here, so the depth run's ``refill_link_read`` case keeps its request off those offsets, and the stall stays a listed weakness of the testbench.
-     - not covered by a passing run; the probe's failing offsets are recorded here
+     - No RTL change under the freeze. The plan and the IOWA-MQM interface state the one-cycle delay among the walk's delays. The testbench's reference model holds it in a refill that the depth run declares. A request whose link read meets the pop for the next cycle's AD in the same bank moves that copy and the walk behind it one cycle later, and the slot that the dequeue frees ends the refill.
+     - depth run, whose ``refill_link_read`` case takes its request at offset 17 (walk held for one cycle) and, after a core reset and a second batch of all 2,048 slots, at offset 19 (pop of another bank, walk not held). Copies of the RTL without the stall and with a two-cycle stall both fail it.

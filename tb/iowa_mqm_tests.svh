@@ -638,24 +638,28 @@
     drain(2 * copies * (last - first + 1) + 2000);
   endtask
 
-  // refill_link_read: the batch that took every slot ended on the fresh count, so the free lists give
-  // those slots back one a cycle in bank order 3, 2, 1, 0, and the popped-slot buffer holds one slot.
-  // Copy six gets a slot of bank 1, and the link read of the request for its queue meets the pop of a
-  // bank-3 slot, which must not wait. A pop of bank 1 in that cycle waits for port B and, with one
-  // slot buffered, holds the walk for a cycle, so the request is kept off those cycles.
-  task automatic refill_link_read();
+  // refill_link_read: the batch that took every slot ended on never-used slots, so from the fourth
+  // copy on the free lists give back slot 2047 and those below it, one a cycle, and the popped-slot
+  // buffer holds one. Copy six gets slot 2045 in bank 1. The link read of the request for its queue
+  // meets the pop for the copy that is in AD a cycle later: at offset 17 a pop of bank 1, which waits
+  // and holds the walk for a cycle, and at offset 19 a pop of bank 3, which must not wait.
+  task automatic refill_link_read(int offset, int holds);
     int e;
     sched_on = 0;
     e = cycle + 1;
+    m.refill(3, NUM_SLOTS - 1);
     for (int i = 0; i < 4; i++)
       enq_fifo.push_back(descriptor(0, 70 + i, 64, 0, 0, 0, 0));
     for (int i = 0; i < 2; i++)
       enq_fifo.push_back(descriptor(0, 5, 64, 0, 0, 0, 0));
     for (int i = 0; i < 60; i++)
       enq_fifo.push_back(descriptor(0, 10 + i % 50, 64, 0, 0, 0, 0));
-    req_plan[e + 19] = 5;
+    req_plan[e + offset] = 5;
     wait_walk_idle();
     drain(2000);
+    if (m.refill_meets != 1 || m.refill_holds != holds)
+      m.fail($sformatf("bench fault: refill_link_read at offset %0d met %0d refill pops and held the walk %0d times",
+                       offset, m.refill_meets, m.refill_holds));
   endtask
 
   task automatic test_depth();
@@ -667,7 +671,16 @@
     for (int first = 0; first < NUM_QUEUES; first += 15)
       depth_batch(first, (first + 14 < NUM_QUEUES) ? first + 14 : NUM_QUEUES - 1, 129);
     depth_batch(NUM_QUEUES / 2, NUM_QUEUES / 2, NUM_SLOTS);
-    refill_link_read();
+    refill_link_read(17, 1);
+    check_counters();
+
+    // only a reset gives the allocator never-used slots again, for a second refill
+    core_pulse(cycle + 3);
+    wait_cycles(8);
+    wait_ready(3000);
+    reg_write(CONTROL_ADDR, 1);
+    depth_batch(NUM_QUEUES / 2, NUM_QUEUES / 2, NUM_SLOTS);
+    refill_link_read(19, 0);
     check_counters();
   endtask
 

@@ -361,6 +361,13 @@ package iowa_ref_model_pkg;
     int event_at[int];
     axi_op_c read_checks[$];
 
+    // free-list refill, from the copy of order refill_order to the pop of cycle refill_until
+    int refill_order;
+    int refill_slot;
+    int refill_until;
+    int refill_meets;
+    int refill_holds;
+
     // counter history since the last core reset
     window_t enq_log[$];
     window_t deq_log[$];
@@ -445,6 +452,11 @@ package iowa_ref_model_pkg;
       event_order = next_order;
       last_lo = -FAR;
       last_hi = -FAR;
+      refill_order = FAR;
+      refill_slot = 0;
+      refill_until = -FAR;
+      refill_meets = 0;
+      refill_holds = 0;
       requests.delete();
       last_checks.delete();
       event_at.delete();
@@ -874,6 +886,85 @@ package iowa_ref_model_pkg;
         fail($sformatf("request %0d for queue %0d returned %012h, which the model does not hold", request, queue, data));
     endfunction
 
+    // the free lists refill at full rate after every slot has been in use: from the copy issued skip
+    // copies after the next, each copy takes the slot popped in the cycle before its AD, and the lists
+    // give back first_slot and the slots below it in turn
+    function void refill(int skip, int first_slot);
+      refill_order = next_order + skip;
+      refill_slot = first_slot;
+      refill_until = FAR;
+      refill_meets = 0;
+      refill_holds = 0;
+    endfunction
+
+    // slot of a copy while the refill holds, or -1 once the walk has left its pattern
+    function int refill_slot_of(copy_c c);
+      copy_c first;
+      first = issued_at(refill_order);
+      if (c == null || first == null || c.order < refill_order || c.t_lo - 2 >= refill_until)
+        return -1;
+      for (int order = refill_order; order <= c.order; order++) begin
+        copy_c d;
+        d = issued_at(order);
+        if (d.dropped_known() || d.t_lo != d.t_hi || d.t_lo != first.t_lo + order - refill_order)
+          return -1;
+      end
+      return refill_slot - (c.order - refill_order);
+    endfunction
+
+    // a DQ's link read takes port B of the successor's bank in R+1. In the refill a pop of that bank
+    // waits a cycle, so the copy that was to take it in AD in R+2 finds no slot and the walk from that
+    // copy on is one cycle late. The slot that the DQ frees covers every later pop.
+    function void refill_request(request_t r);
+      copy_c held[$];
+      copy_c taker;
+      int successor_slot;
+      int popped_slot;
+      if (r.cycle + 1 >= refill_until || r.repeated || r.queue >= NUM_QUEUES)
+        return;
+      foreach (queues[r.queue].copies[i])
+        if (!queues[r.queue].copies[i].seen && !queues[r.queue].copies[i].dropped_known())
+          held.push_back(queues[r.queue].copies[i]);
+      if (held.size() == 0)
+        return;
+      if (outstanding[r.queue] > 1 || visible(held[0], r.cycle) == MAYBE ||
+          (held.size() > 1 && held[1].t_lo <= r.cycle && held[1].t_hi > r.cycle)) begin
+        fail($sformatf("bench fault: request %0d for queue %0d in the free-list refill with an unsettled pop",
+                       r.cycle, r.queue));
+        return;
+      end
+      if (visible(held[0], r.cycle) == NO)
+        return;
+      refill_until = r.cycle + 2;
+      if (held.size() < 2 || held[1].t_hi > r.cycle)
+        return;
+
+      taker = null;
+      for (int i = issued.size() - 1; i >= 0 && issued[i].t_lo >= r.cycle + 3; i--)
+        if (issued[i].t_lo == r.cycle + 3)
+          taker = issued[i];
+      successor_slot = refill_slot_of(held[1]);
+      popped_slot = refill_slot_of(taker);
+      if (successor_slot < 0 || popped_slot < 0)
+        return;
+      refill_meets++;
+      if (successor_slot % 4 != popped_slot % 4)
+        return;
+
+      refill_holds++;
+      note($sformatf("link read of slot %0d for request %0d meets the pop of slot %0d, so handle %0d waits in AD",
+                     successor_slot, r.cycle, popped_slot, taker.packet.handle));
+      for (int i = issued.size() - 1; i >= 0 && issued[i].order >= taker.order; i--) begin
+        issued[i].t_lo++;
+        if (issued[i].t_hi < FAR)
+          issued[i].t_hi++;
+      end
+      if (last_lo >= r.cycle + 3)
+        last_lo++;
+      if (last_hi >= r.cycle + 3 && last_hi < FAR)
+        last_hi++;
+    endfunction
+
     // a queue named again in the next cycle gets an empty response and is left as it was
     function void request(int queue);
       request_t r;
@@ -884,6 +975,7 @@ package iowa_ref_model_pkg;
         flag_last[1] = now;
       requests.push_back(r);
       outstanding[queue]++;
+      refill_request(r);
       if (trace)
         $display("trace %0d: request queue %0d", now, queue);
     endfunction
