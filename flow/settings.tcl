@@ -169,9 +169,10 @@ set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
-# with extract_corners the flow read sign-off's worst 100 endpoints of the
-# layout of run r08 at most 0.026 ns kinder in setup and 0.019 ns in hold
-# (runs/r09), so each margin is that residual rounded up to 10 ps
+# with extract_corners the flow read sign-off's worst 100 endpoints at most
+# 0.026 ns kinder in setup and 0.010 ns in hold, on the layouts of run r08 and
+# commit 48bc046 (record of run r10), so the setup margin is that residual
+# rounded up to 10 ps and the hold margin keeps 10 ps more
 set eco_setup_margin 0.03
 set eco_hold_margin 0.02
 set eco_slew_margin $repair_slew_margin
