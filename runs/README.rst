@@ -19,8 +19,9 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r12_a1_signoff.rst``: the sign-off of A1 built on the layout of run r11.
 - ``a1_eco_first.rst``: revision A1 built by its two scripts from the routed A0 layout, with its timing fixes.
 - ``r13_make_signoff.rst``: ``make signoff`` from a clean checkout of commit 4234422, A0 and A1 with the project's own checks, and the release runs that followed; the figures of the README.
+- ``r14_power_clock.rst``: the power of A0 split by part of the clock network, and its clock spread by branch, as figures for the next all-layer revision.
 
-``signoff.csv`` is written by ``signoff run --record`` (run r13, A0 and A1) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``.
+``signoff.csv`` is written by ``signoff run --record`` (run r13, A0 and A1) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``. ``r14_clock_branches.png`` shows A0's clock branches through the channels, drawn by ``scripts/clock_branches.py``.
 
 Failing runs of the project's own layout checks
 -----------------------------------------------
