@@ -825,3 +825,27 @@ The figures below come from run r11 (the layout of commit 4f06c96, the first tha
    * - spare clusters
      - about 2% of the cells, every free point within 200 um
      - 113 clusters, 2.06% routed, farthest cell 134.8 um; farthest free point 182.0 um in run r09, before the spares were fixed in place
+
+Known limits
+------------
+
+A0's clock tree stays as built, since its layout is frozen, and A1 keeps it. The figures below come from run r14, which read the layout and power check of run r13. None of them breaks a target, and no change follows in this revision.
+
+The clock network draws 20.9 mW of the 53.0 mW at the testbench workload, as much as the registers themselves (20.7 mW). The branches to the 363 capture registers in the channels and the 34 SRAM clock pins take 9.4 mW of it, because most of their leaf buffers drive a single register over about 320 um of wire. The gated subtrees draw 0.6 mW only because the workload keeps most per-queue gates closed. With every gate open they would draw about 29 mW (an estimate that no workload has measured).
+
+The spread of ``clk``'s registers is 0.379 ns at the slow corner, against the tree's own aim of 0.15 ns. The specification sets no limit on it, and sign-off's clock check passes. Each of the 144 per-queue clock gates clocks 73 registers spread over a box of about 2.6 mm, so a gated register arrives about 1.0 ns after its gate and 0.094 ns later than a free register on average. The late end of the spread is the gated registers. The early end is two channel registers, which the tree reaches 0.061 ns before any other. The tree above the channels runs 1.7 times the direct distance from the clock pin, since its first levels go east and come back.
+
+.. list-table:: Changes for the next all-layer revision (estimates, run r14)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Estimated gain
+   * - a spine of leaf buffers up each channel, each serving several capture registers
+     - about 7 mW, and up to 0.061 ns off the early end of the spread
+   * - each per-queue gate placed beside its registers, or cloned for groups of them
+     - about 0.4 mW at the testbench workload, up to about 19 mW with every gate open
+   * - gated and free branches balanced to one mean
+     - spread to 0.304 ns, about 0.26 ns with the channel spine
+   * - leaf clusters of about seven registers on free branches
+     - about 0.5 mW
