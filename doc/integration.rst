@@ -3,7 +3,7 @@ IOWA-MQM integration
 
 IOWA-MQM is placed in the chip as one hard block, ``iowa_mqm``, in IHP SG13G2. Its die is 3,439.20 × 1,731.24 um (5.954 mm2) with 18 SRAM macros inside, its data pins are on the south edge and its register port, clocks, resets and scan pins on the west edge. The chip connects its supplies on TopMetal2 and routes nothing across it. Revision A0 is the base layout and revision A1 a metal-only respin with the same outline and pins.
 
-A0 and A1 are signed off by run r13, a ``make signoff`` of a clean checkout of commit 4234422 that ends in SIGNOFF PASS for both (A0 was first signed off by run r11, commit 4f06c96). Figures that name run r11 come from it. The figures of the views come from run r13, a ``make signoff`` of a clean checkout of commit 4234422, whose A0 layout is bit-identical to that of run r11 (the same final DEF and netlist) and whose A1 layout was made by that commit's A1 scripts (the r13 views). The few figures that still come from sign-off run r08 or from the views of its layout (the r08 views, runs/README.rst, Hand-off views) name that run. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
+A0 and A1 are signed off by run r13, a ``make signoff`` of a clean checkout of commit 4234422 that ends in SIGNOFF PASS for both (A0 was first signed off by run r11, commit 4f06c96). Figures that name run r11 come from it. The figures of the views come from run r13, a ``make signoff`` of a clean checkout of commit 4234422, whose A0 layout is bit-identical to that of run r11 (the same final DEF and netlist) and whose A1 layout was made by that commit's A1 scripts (the r13 views). Release 1.0.1 writes the views again from the same layouts (the r15 views). Their models, netlists, LEF, pin files and clock files are byte for byte those of the r13 views and their SPEF differ only in the date line, so the figures of the r13 views stand for them. Only the SDC files are new. The few figures that still come from sign-off run r08 or from the views of its layout (the r08 views, runs/README.rst, Hand-off views) name that run. Figures read from the block's timing models, which are an abstract, are marked as estimates. The port behaviour is specified in the IOWA-MQM interface, and the build in the IOWA-MQM specification.
 
 Clocks
 ------
@@ -265,8 +265,8 @@ Views
      - the same netlist with ``VDD`` and ``VSS`` on every cell
    * - ``iowa_mqm_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics of each corner
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the functional and the scan shift mode
+   * - ``iowa_mqm_func_slow.sdc``, ``_func_typical.sdc``, ``_func_fast.sdc``, ``_shift_slow.sdc`` and the others
+     - constraints of the functional and the scan shift mode, one file for each mode and corner
    * - ``iowa_mqm.pins``
      - pin order, one line a pin with its edge, layer, offset along the edge and centre
    * - ``iowa_mqm_slow.clocks`` and the others
@@ -295,31 +295,112 @@ Views
 
 The parasitics are extracted once from the final DEF with the kit's nominal rules and via resistance, as sign-off extracts them. The corner's capacitance factor stands in the header's ``C_UNIT`` (``*C_UNIT 1.12 PF`` at the slow corner), as in sign-off's own files, and a reader that takes the unit from the header needs nothing more.
 
-Each model is written in a session that has only its own corner loaded, because with several corners the fast model would take the slow corner's clock-to-output and hide hold misses at the chip. The models are timed from ``func.sdc`` without its ``set_driving_cell`` lines, so no port drive is folded into the arcs, with ``scan_en`` and ``test_mode`` held low and the clocks propagated through the built trees. The 5% derates of the constraints are in the arcs and the clock uncertainty is not. Early and late arcs stand apart, the early ones in the groups with an ``sdf_cond``. The shift mode has no model.
+Each model is written in a session that has only its own corner loaded, because with several corners the fast model would take the slow corner's clock-to-output and hide hold misses at the chip. The models are timed from the functional constraints without their ``set_driving_cell`` lines, so no port drive is folded into the arcs, with ``scan_en`` and ``test_mode`` held low and the clocks propagated through the built trees. The setup and hold arcs of the inputs hold the 5% derates. The clock-to-output arcs do not, and take the chip's own derates as any cell's arcs do. Neither holds the clock uncertainty. Early and late clock-to-output arcs stand apart, the early ones in the groups with an ``sdf_cond``. The shift mode has no model.
 
-Both SDC files source sign-off's helper (``/opt/signoff/sdc.tcl``) to place the port delays at the mean register arrival. A timer without the helper must define ``at_mean_arrival``, or time the block from its models.
+Each clock pin of the models carries a minimum and a maximum clock tree path, the earliest and the latest register clock arrival. The port budgets count from the mean arrival, which the ``.clocks`` files give, so the chip's tree is balanced to that figure and not to the maximum path (135 ps later for ``clk`` at slow, since the spread of ``clk``'s registers is 0.38 ns).
+
+Each SDC file holds one mode at one corner and loads in any SDC timer on its own. The project's constraints place the port delays at the mean register arrival with a helper of the sign-off command, which picks at run time the register whose clock arrival lies nearest the mean. The views write that choice in. Each port delay counts from the clock pin of the named register (``-reference_pin``), and the register differs from corner to corner, so the files differ only in those names.
+
+.. list-table:: Registers that the port delays count from
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Corner
+     - Clock
+     - A0
+     - A1
+   * - slow
+     - ``clk``
+     - ``u_queue_manager.u_queue_file.g_queue[68].g_used.bytes[11]$_DFFE_PP0P_``
+     - ``u_queue_manager.u_queue_file.g_queue[62].g_used.next[8]$_DFFE_PP_``
+   * - typical
+     - ``clk``
+     - ``u_queue_manager.u_queue_file.g_queue[82].g_used.bytes[14]$_DFFE_PP0P_``
+     - ``u_queue_manager.u_queue_file.g_queue[51].g_used.bytes[15]$_DFFE_PP0P_``
+   * - fast
+     - ``clk``
+     - ``u_queue_manager.u_queue_file.g_queue[56].g_used.tail[2]$_DFFE_PP_``
+     - ``u_queue_manager.u_queue_file.g_queue[37].g_used.count[1]$_DFFE_PP0P_``
+   * - slow, typical
+     - ``axi_clk``
+     - ``u_axi_slave.s_axi_rdata[6]$_DFFE_PP0P_``
+     - the same
+   * - fast
+     - ``axi_clk``
+     - ``u_axi_slave.s_axi_rdata[16]$_DFFE_PP0P_``
+     - the same
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Checks on the views (r13 views)
+.. list-table:: Checks on the views (r15 views, written from the layouts of run r13)
    :header-rows: 1
    :widths: 34 66
 
    * - Check
      - Result
    * - ``make check-views`` on the A0 views
-     - pass: 16 view files, the LEF outline equal to the die, 311 LEF pins (2 supply) on the DEF's layers, places and directions, the order of 309 pins (157 south, 152 west), 113,051 instances in the power netlist with the same signal ports, 309 ports in each of the three models, 271 port budgets of the plan against the constraints, the slow arcs within them from the mean register clock (least input margin 0.610 ns at ``free_ready``, least output margin 1.198 ns at ``deq_rsp_data[24]``, estimates), every one of the netlist's 108,517 connected nets in each SPEF (111,290 nets) with its corner's factor, and the GDS top cell over the die
+     - pass: 20 view files, the LEF outline equal to the die, 311 LEF pins (2 supply) on the DEF's layers, places and directions, the order of 309 pins (157 south, 152 west), 113,051 instances in the power netlist with the same signal ports, 309 ports in each of the three models, 271 port budgets of the plan against the constraints, the slow arcs within them from the mean register clock (least input margin 0.610 ns at ``free_ready``, least output margin 1.198 ns at ``deq_rsp_data[24]``, estimates), every one of the netlist's 108,517 connected nets in each SPEF (111,290 nets) with its corner's factor, the GDS top cell over the die, the SDC files and models as below
    * - ``make check-views`` on the A1 views
      - pass, with A0's figures except the least margins (0.611 ns at ``free_ready`` and 1.197 ns at ``deq_rsp_data[24]``, estimates) and the nets (108,560 connected nets, 111,333 in each SPEF)
+   * - standalone SDC against the project's constraints
+     - the final netlist with its corner's SPEF, timed once with each, in both modes at slow and fast: the setup and hold slack of all 307 data ports and of the whole design are equal to 1 fs in A0 and A1. No file sources another or names a path.
+   * - models against flat timing
+     - see below
+   * - models' clock tree paths
+     - the mean register arrival lies between the minimum and maximum path at every corner (table under Views)
    * - SPEF against sign-off's own
-     - not done on the r13 views. On the r08 views each corner's file equalled the parasitics that sign-off extracted from the same DEF, except for its date line.
+     - not done on these views. On the r08 views each corner's file equalled the parasitics that sign-off extracted from the same DEF, except for its date line.
    * - timing in the model sessions
-     - A0 slow setup +0.056 ns and fast hold +0.040 ns, where sign-off run r11 read +0.057 ns and +0.040 ns on the same layout. A1 slow setup +0.052 ns and fast hold +0.040 ns, where the A1 scripts' own timing reads +0.041 ns and +0.044 ns.
+     - A0 slow setup +0.056 ns and fast hold +0.040 ns, where sign-off run r13 read +0.057 ns and +0.040 ns on the same layout. A1 slow setup +0.052 ns and fast hold +0.040 ns, where sign-off read +0.053 ns and +0.040 ns.
    * - ``make scan`` on each final netlist
-     - pass on A0 and on A1, 16 chains, 14,054 scan flops, 1,004 shifts
+     - pass on A0 and on A1, 16 chains, 14,054 scan flops, 1,004 shifts (run r13)
 
-The A0 GDS is that of run r11's layout, in which DRC (the kit's main rules) and LVS passed. The A1 GDS differs from it only on Metal1 to TopMetal2 (the GDS XOR of run r13). DRC and LVS were not run on the views' copies, and the kit's extra rules and density were not run at all. No chip has timed the block from these views yet, so the models have not been compared with flat timing across a hierarchy.
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port arc of the slow and the fast model is compared with flat timing of the final netlist and that corner's SPEF under the models' conditions: each port delay zero from the clock edge at the clock pin, no driving cell, no uncertainty, the 10 fF loads and the 5% derates. The flat figure is read from each port's slack (setup: period less slack, hold: less the slack, clock to output: the arrival). The clock-to-output arcs are scaled by the chip's derate (1.05 late, 0.95 early) before the comparison, because a timer applies it to the model's arcs. A positive difference means that the model is pessimistic. ``rst_n`` and ``axi_rst_n`` are left out, since the constraints bound them with ``set_max_delay``.
+
+.. list-table:: Model less flat timing, A0 (r15 views; A1 differs by under 0.01 ps in the means)
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Arc
+     - Arcs
+     - Slow mean
+     - Slow worst
+     - Fast mean
+     - Fast worst
+   * - input setup
+     - 320
+     - +0.13 ps
+     - +5.03 ps
+     - +0.11 ps
+     - +4.15 ps
+   * - input hold
+     - 320
+     - +0.00 ps
+     - +0.01 ps
+     - +0.00 ps
+     - +0.01 ps
+   * - clock to output, late
+     - 278
+     - +1.14 ps
+     - +5.75 ps
+     - +1.02 ps
+     - +1.53 ps
+   * - clock to output, early
+     - 278
+     - +0.24 ps
+     - +0.74 ps
+     - +0.20 ps
+     - +0.44 ps
+
+The bound comes from what the Liberty tables can hold. A figure is printed with six significant digits, so it carries up to 0.005 ps for a value between 1 and 10 ns. The timer keeps times in single precision, which adds about 1e-6 ns a step near the 15.625 ns period, so 0.02 ps is allowed for a path of a few tens of arcs. The input checks are read at zero slew on both axes, which are table points. The clock-to-output tables give the delay at four loads (1.3, 93.6, 720 and 1,200 fF), and 10 fF plus the pin's own wire lies between the first two, where linear interpolation errs by at most h²/8 times the curvature. The curvature is taken from the first three points of each table, which gives 1.4 to 1.9 ps. The check fails where a model is more optimistic than its bound, or more pessimistic than its bound plus 10 ps. Pessimism is allowed because a model may take the worst of several paths, and 10 ps is under 5% of the setup uncertainty.
+
+The flat timing for this comparison runs in the timer that writes the models. OpenROAD's timer, which sign-off uses, reads the same arcs within -1.0 to +4.9 ps at slow except hold, where the models are up to 38.6 ps pessimistic at slow and 15.8 ps at fast on a few inputs that fan out widely (``s_axi_arvalid``, ``enq_valid``). The two timers differ on those paths. The models err on the safe side there.
+
+The GDS files of the views are copies of the final GDS files that the release runs of releases 1.0 and 1.0.1 sign off (the same checksums). Sign-off's DRC with the kit's main rules and LVS pass on them, and sign-off's DRC with the kit's extra rules as well (862 rules) finds no marker on either (run r15). Density was not checked. No chip has timed the block from these views yet, so the models have been compared with flat timing of the block alone, not across a hierarchy.
 
 Revision A1
 -----------
