@@ -12,3 +12,5 @@ r11,4f06c96,NUM_QUEUES 144 frozen outline,whole sign-off,0.057,,0.040,,0,1818220
 r12,4f06c96 + A1 scripts,A1 metal-only,whole sign-off,-1.480,,,,0,,,r12_a1_signoff.rst
 r13,4234422,NUM_QUEUES 144 frozen outline,make signoff from a clean checkout: whole sign-off of A0,0.057,,0.040,,0,1818221,113051,r13_make_signoff.rst
 r13,4234422 A1 scripts,A1 metal-only,make signoff from a clean checkout: whole sign-off of A1,0.053,,0.040,,0,1818221,113051,r13_make_signoff.rst
+r15,095d693,NUM_QUEUES 144 frozen outline,release bars and DRC with the extra rules on run r13's layout,0.057,,0.040,,0,1818221,113051,r15_handoff_1_0_1.rst
+r15,f09710b A1 scripts,A1 metal-only,release bars and DRC with the extra rules on run r13's layout,0.053,,0.040,,0,1818221,113051,r15_handoff_1_0_1.rst

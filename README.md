@@ -2,13 +2,17 @@
 
 IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle from the buffer manager, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against one of eight threshold profiles, links admitted copies into its egress queues, and answers the egress scheduler's dequeue requests in exactly five cycles. A stored packet's handle goes back to the buffer manager once its last copy has left. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. Revision A0 is the base layout. Revision A1 is a metal-only respin of it with two changes: an event in the cycle of the tail write with a head bypass for the next dequeue, and a sticky copy-count underflow flag.
 
-![Routed layout of A0, run r11 (A1 differs only in its wires)](runs/r11_final.png)
+![Floorplan of A0: macros by name, channels, standard cells by RTL unit, spare clusters and pin groups (make pictures, final DEF of run r13's layout; A1 differs only in its wires)](runs/a0_floorplan.png)
+
+The signal routing of the same layout is in [runs/a0_routing.png](runs/a0_routing.png).
 
 The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R23) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is made, and both levels are signed off at every target. `make signoff` on a clean checkout of commit 4234422 (run r13) ends in SIGNOFF PASS for A0 and A1 with every own check passing, and `make release` (sign-off's release bars, nothing open) then ends in SIGNOFF PASS for both: A0 with 30 checks on the tree of commit cb09436 and A1 with 31 on that of commit d8f20d0, which hold the same design, testbench, scripts and configuration (the commits between change only records and documents). Release 1.0 is the commit that brings this section. CI (`.ci/run`) passed on a clean clone of commit d8f20d0.
+Release 1.0.1 corrects the hand-off of release 1.0 and changes neither layout: A0's and A1's final DEF keep run r13's checksums, and their GDS files equal r13's apart from the stream dates (run r15). It brings standalone SDC files for each mode and corner, a check of the timing models against flat timing, sign-off's DRC with the kit's extra rules on both GDS files, the reference model at the refill stall of finding R23, the floorplan picture above, and the power and clock-tree figures for the next all-layer revision (run r14, and the known limits of the specification). `make release` (sign-off's release bars, nothing open) ends in SIGNOFF PASS for A0 (30 checks) and A1 (31 checks) with the new testbench, on the trees of commits 095d693 and f09710b, and `.ci/run` passed on a clean clone of commit a1ec9b6 and rebuilt both layouts with run r13's checksums (run r15). `make signoff` was not run again as one command for this release: its new steps (views, their check, the release bars) ran one by one on the build of run r13's layouts. Release 1.0.1 is the commit that brings this section, tagged v1.0.1 in the local repository.
+
+Release 1.0 (commit f488f14, local tag v1.0) was signed off by run r13: `make signoff` on a clean checkout of commit 4234422 ended in SIGNOFF PASS for A0 and A1 with every own check passing, and `make release` then ended in SIGNOFF PASS for both.
 
 Figures below are sign-off's from run r13, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit 4234422 (A0 and A1, one whole sign-off run of each), unless another run is named. A0's layout in r13 is bit for bit that of run r11 (commit 4f06c96). The outline is frozen at a core of 3,419.04 x 1,708.56 um and a die of 3,439.20 x 1,731.24 um.
 
@@ -25,22 +29,24 @@ Figures below are sign-off's from run r13, `make signoff THREADS=8 SIGNOFF_FLAGS
 | Static IR drop | 3% per rail | 0.26% VDD (3.09 mV) | 0.26% VDD (3.09 mV) |
 | Clock slew | 150 ps | 94.6 ps | 94.6 ps |
 | Electrical (slew, load, fanout) | the kit's limits | pass | pass |
-| DRC, LVS, antenna | clean | pass (the kit's main rules) | pass; GDS XOR: no change outside Metal1 to TopMetal2 |
+| DRC, LVS, antenna | clean | pass; the kit's extra DRC rules too (`make drc-full`, r15) | pass, extra rules too (r15); GDS XOR: no change outside Metal1 to TopMetal2 |
 | Port budgets, AXI4-Lite, scan shift | as locked | sdc, constrained, exceptions and electrical pass, a buffer at every port | the same checks pass; A0's pins and budgets (view check) |
-| Coverage | 90% lines and branches | 98.9% and 98.2% | 98.9% and 98.3% |
-| Mutants | the locked bars | 29 of 30 and 20 of 20 (release run) | 29 of 30 and 20 of 20 (release run) |
+| Coverage | 90% lines and branches | 98.9% and 98.2% (release 1.0.1 run too) | 98.9% and 98.3% (release 1.0.1 run too) |
+| Mutants | the locked bars | 29 of 30 and 20 of 20 (release 1.0.1 run) | 29 of 30 and 20 of 20 (release 1.0.1 run) |
 | Power, typical, bench workload | reported | 53.0 mW | 53.0 mW |
 | A1 reserve on the AD decision and DQ head paths | 0.5 ns | 0.928 and 0.974 ns (`make a1-reserve`) | used by A1's gates; A1's own paths meet with 0.283 ns or more in the flow |
 
-Closed: the specification and models, the RTL and testbench, synthesis, floorplan, grid, scan, spares, placement, clock trees, routing, the routed repair and GDS; A0's sign-off (runs r11 and r13); the flow's correlation with sign-off (run r10: the flow reads sign-off's worst 100 endpoints at most 0.013 ns kinder in setup and 0.014 ns in hold); the A1 patches with their bench runs; the two A1 scripts (no cell moved or added, GDS XOR clean, the routed A1 netlist proved equal to the patched RTL), A1's sign-off (run r13), the hand-off views of A0 and A1 with their check; `make signoff` as one command from a clean checkout; CI, which also applies both A1 scripts to its own routed layout.
+Closed: the specification and models, the RTL and testbench, synthesis, floorplan, grid, scan, spares, placement, clock trees, routing, the routed repair and GDS; A0's sign-off (runs r11 and r13); the flow's correlation with sign-off (the routed repair's margins of 0.03 and 0.02 ns come from run r10, where the flow read sign-off's worst 100 endpoints at most 0.026 ns kinder in setup and 0.010 ns in hold on the layouts of run r08 and commit 48bc046; on the final layout it reads at most 0.029 ns kinder in setup at slow and 0.009 ns in hold at fast, run r15); the A1 patches with their bench runs; the two A1 scripts (no cell moved or added, GDS XOR clean, the routed A1 netlist proved equal to the patched RTL), A1's sign-off (run r13), the hand-off views of A0 and A1 with their check, standalone SDC and model comparison (run r15); DRC with the kit's extra rules on both GDS files (run r15); `make signoff` as one command from a clean checkout; CI, which also applies both A1 scripts to its own routed layout.
 
 Open and known weaknesses:
 - Nothing of either level's sign-off is open: `signoff/pending` holds only the flow's own placement gate below.
 - Placement alone reads -0.048 ns at the slow corner before the clock-tree stage's repair (a stage gate of the flow, listed in `signoff/pending`); the routed layout meets timing.
-- The spread of clk's registers is 0.379 ns at slow (r13, `make clock-tree`), against the tree's own 0.15 ns aim; the free branches into the channels go through weak buffers in a zigzag across the channel. The specification sets no limit, and sign-off's clock check passes.
-- A one-cycle walk stall while the free lists refill after every slot has been in use (finding R23) was found by a probe of the depth run. The specification now lists it among the walk's delays, but the reference model still holds the walk exact there, so the depth run keeps its request off the affected cycles.
+- The spread of clk's registers is 0.379 ns at slow (r13, `make clock-tree`), against the tree's own 0.15 ns aim. Its late end is the registers behind the per-queue clock gates (0.240 ns among themselves, about 1.0 ns after their gate) and its early end two channel registers, whose branches leave the clock pin eastwards and come back (1.7 times the direct distance). The specification sets no limit, and sign-off's clock check passes. The clock network draws 20.9 of the 53.0 mW. Run r14 splits both, and the specification's known limits list what the next all-layer revision would change.
+- The reference model holds the refill stall of finding R23 with the slot order that the depth run declares (as the RTL gives it, which the specification does not fix), and takes every copy of the refill as admitted.
+- On the final layout the flow reads setup at most 0.029 ns kinder than sign-off, 1 ps inside the routed repair's 0.03 ns margin (run r15). A later all-layer revision should take the margin from that figure again.
+- The views' models are held to flat timing in the timer that writes them. Sign-off's timer reads the hold of a few widely fanned-out inputs up to 38.6 ps less than the models at slow, so there the models are that much pessimistic (run r15).
 - Mutant survivors that change no output keep their reasons in `tb/iowa_mqm_tests.svh`: the allocator's `list_busy` without its reset (default draw), and with `--seed 2` bank 0's `pop_here` reading for other banks and `input_data` loaded while idle. The survivors of earlier draws (queue 102's `profile_hit`, bank 3's `read_here`, bank 3's write-queue value bit, queue 82's dequeue hit) now have tests that catch them.
-- Not run: DRC's extra rules and density (the configuration leaves them out, as the release runs do at this size), timing across a hierarchy with the views (no chip has timed the block yet), and a comparison of the views' SPEF with sign-off's since the r08 views.
+- Not run: DRC's density rules, timing across a hierarchy with the views (no chip has timed the block yet), and a comparison of the views' SPEF with sign-off's since the r08 views. Sign-off's own runs leave the kit's extra DRC rules out at this size, as its release runs do; `make drc-full` runs them (run r15).
 
 The project's own checks (run r13 unless named):
 
@@ -52,7 +58,9 @@ The project's own checks (run r13 unless named):
 | spare share, mix, reach, clock leaves and chains | `make spares` | pass |
 | outline, utilization, keep-outs, pin sides and order, chains, layers | `scripts/check_floorplan.tcl` | pass on the final DEF |
 | slack of the paths that A1 lengthens | `make a1-reserve` | 0.928 and 0.974 ns, pass |
-| hand-off views against the layout and the budgets: LEF size and pins against the DEF, pin order, both netlists, the Liberty ports of each corner, the plan's budgets against the constraints, the slow model's port arcs within their budgets, every connected net in each SPEF with its corner's factor, the GDS top cell | `make check-views` | A0 and A1 pass (least input margin 0.610 and 0.611 ns, least output margin 1.198 and 1.197 ns) |
+| hand-off views against the layout and the budgets: LEF size and pins against the DEF, pin order, both netlists, the Liberty ports of each corner, the plan's budgets against the constraints, the slow model's port arcs within their budgets, every connected net in each SPEF with its corner's factor, the GDS top cell; each standalone SDC timed against the project's constraints, every model arc against flat timing, the clock tree paths against the mean arrival | `make check-views` | A0 and A1 pass (run r15): least input margin 0.610 and 0.611 ns, least output margin 1.198 and 1.197 ns; every port's slack equal with either constraints; model within -0.01 to +5.75 ps of flat timing, inside the derived bounds |
+| power split and clock spread by branch | `make power-split clock-branches` | sums equal to sign-off's power figures (run r14) |
+| sign-off's DRC with the kit's extra rules | `make drc-full` | A0 and A1 pass with no marker, 862 rules each (run r15) |
 | A1 GDS against A0 | `make a1-xor` | no change outside Metal1 to TopMetal2 |
 | whole-design slack after each A1 script | `make a1-layout` | +0.041 ns setup, +0.044 ns hold in the flow |
 
@@ -66,14 +74,17 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 |---|---|
 | `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check (1,788 s on 8 threads for commit d8f20d0, on a clean clone with an empty HOME, beside a sign-off run) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
-| `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, SDC, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
+| `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, a standalone SDC for each mode and corner, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
+| `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1 |
+| `make pictures` | the floorplan and routing pictures of a final DEF |
+| `make power-split`, `clock-branches` | the power split and clock branches of a routed layout (`POWER_DIR` a sign-off run's power folder) |
 | `make a1-rtl`, `sim-a1`, `bench-a1` | the A1 patches in `eco/` applied to a copy of the sources, and its bench runs |
 | `make a1`, `a1-signoff` | the two A1 scripts on the routed A0 layout, the GDS XOR, the equivalence of the A1 netlist with the patched RTL, and A1's sign-off |
 | `make a1-reserve` | slack of the paths that A1 lengthens, at sign-off's extraction |
 | `make scan`, `clock-tree`, `spares` | the project's own checks of a layout |
 | `make model` | the protocol models, outside CI |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
-| `make signoff` | A0 and A1 from a clean build: GDS, views, A1's scripts, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record); about 1 h 44 min (run r13) on 8 threads |
+| `make signoff` | A0 and A1 from a clean build: GDS, views, A1's scripts, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record); 1 h 44 min (run r13, commit 4234422) to 2 h 59 min (commit 718f901 on another machine of the same kind) on 8 threads, with the same verdicts and figures; the views and their check now also time each final netlist flat, which neither run included (`make views` took 818 s for each revision here, both side by side) |
 | `make release` | sign-off's release bars on both levels, on the builds that `make signoff` left |
 
 CI runs `.ci/run`, which calls `make check`.
