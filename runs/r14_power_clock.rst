@@ -3,12 +3,12 @@ r14: power split and clock branches of A0
 
 A0's layout is frozen, so its clock tree stays as it is in this release. This run measures where the 53.0 mW of sign-off's power check go and which branches of the clock tree set the 0.379 ns spread of ``clk``'s registers, as figures for the next all-layer revision. Nothing in the design or the flow changes.
 
-It read run r13's A0 layout and sign-off output: the power folder and ``report.json`` of ``make signoff`` on a clean checkout of commit 4234422, and the database ``build/iowa_mqm/6_final.odb``, which has the same checksum as that clean build's (and so has its final DEF). The scripts ran on the working tree of commit 718f901, with 4 threads:
+It read run r13's A0 layout and sign-off output: the power folder and ``report.json`` of ``make signoff`` on a clean checkout of commit 4234422, and the database ``build/iowa_mqm/6_final.odb``, which has the same checksum as that clean build's (and so has its final DEF). The scripts ran on the working tree of commit 718f901, with 4 threads, where ``R13_BUILD`` is the build folder of run r13's clean checkout and ``ANALYSIS`` a scratch folder outside the layout's build:
 
 .. code-block:: text
 
-   make clock-branches power-split THREADS=4 ANALYSIS_DIR=/var/cache/iowa-analysis/r14 \
-     POWER_DIR=/var/cache/iowa-release/build/iowa_mqm/signoff/power CLOCK_PICTURE=runs/r14_clock_branches.png
+   make clock-branches power-split THREADS=4 ANALYSIS_DIR=ANALYSIS \
+     POWER_DIR=R13_BUILD/iowa_mqm/signoff/power CLOCK_PICTURE=runs/r14_clock_branches.png
 
 ``scripts/clock_branches.tcl`` traces the clock network in the database from the ``clk`` and ``axi_clk`` ports through every buffer, inverter and clock gate (kind by the cell's Liberty function, gates by their clock pin) to the register and SRAM clock pins. It extracts the layout as the clock-tree report does (``extract_corners``, the kit's rules at nominal with the capacitance scaled by 1.12 at slow) and takes each arrival at slow as the mean of the early and late times, which is that report's method. The trace finds 5,519 cells, 13,944 ``clk`` registers, 110 ``axi_clk`` registers and 34 SRAM clock pins, and no other load. Its register set is the timer's, which the script checks. It reproduces the report's figures exactly: 13,944 registers from 2.197 to 2.576 ns, 0.379 ns, and 0.240 ns behind the gates and 0.304 ns on free branches. The trace and the extraction take 14 s, the tables and picture 4 s.
 
