@@ -56,7 +56,11 @@ FLOW_ENV = TEST_PINS_FREE=1
 # stage records
 # a stage reruns when the content of its inputs changes, never on file dates
 STAGE_SETTINGS = threads=$(THREADS) platform=$(PLATFORM_DIR) sram=$(SRAM_DIR) tools=$(TOOL_VERSIONS)
-FLOW_COMMON = $(sort $(shell find flow -type f ! -path 'flow/[0-9]_*.tcl' 2>/dev/null))
+FLOW_COMMON = $(sort $(shell find flow -type f ! -path 'flow/[0-9]_*.tcl' ! -path 'flow/b0/*' 2>/dev/null))
+# a revision's own layout settings (B0's in flow/b0/), read after A0's
+FLOW_OVERLAY ?=
+FLOW_EXTRA ?=
+export FLOW_OVERLAY
 
 define stage
 	@mkdir -p $(STAMP_DIR)
@@ -71,7 +75,7 @@ define stage
 	fi
 endef
 
-layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
+layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(FLOW_EXTRA) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
 .PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff release clean \
   check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv check-a1

@@ -464,3 +464,9 @@ proc finish_route {report_file} {
     route_until_clean $report_file
   }
 }
+
+# a revision's own settings and procedures (B0's in flow/b0/), read after A0's
+# so that they take the place of A0's where they differ
+if {[info exists ::env(FLOW_OVERLAY)] && $::env(FLOW_OVERLAY) ne ""} {
+  source $::env(FLOW_OVERLAY)
+}

@@ -1,0 +1,64 @@
+# revision B0: A1's function laid out afresh in A0's outline and pins
+#
+# B0's sources are a copy of A1's patched sources (mk/a1_rtl.mk) with B0's own
+# patches from b0/ applied on top, in name order, so that neither A0's nor
+# A1's sources change. Every rule of the Makefile runs on B0 through the
+# prefix b0-, in B0's build folder, with B0's sources and B0's layout
+# settings (flow/b0/): make b0-final, b0-scan, b0-clock-tree, b0-views,
+# b0-check-views, b0-pictures and so on.
+B0_DIR = build/$(DESIGN_TOP)_b0
+B0_SRC = $(B0_DIR)/src
+B0_DESIGN_JSON = build/iowa_mqm_b0/design.json
+B0_PATCHES = $(sort $(wildcard b0/*.patch))
+B0_SIGNOFF = signoff/$(DESIGN_TOP)_b0.toml
+B0_FLOW = $(filter-out flow/b0/baseline.tcl,$(sort $(wildcard flow/b0/*)))
+B0_RTL_FILES = $(shell [ -f $(B0_DESIGN_JSON) ] && python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN_JSON)"))["files"]))')
+
+# the baseline: A1's sources laid out with A0's flow and settings unchanged,
+# the run that every B0 gain is measured against
+B0_BASE_DIR = build/$(DESIGN_TOP)_b0_base
+
+$(B0_DESIGN_JSON): $(A1_DESIGN_JSON) $(B0_PATCHES) eco/a1_design.py mk/b0.mk
+	rm -rf $(B0_SRC) $@ && mkdir -p $(B0_SRC)
+	cp -r $(A1_SRC)/rtl $(A1_SRC)/tb $(A1_SRC)/doc $(B0_SRC)/
+	for file in $(B0_PATCHES); do \
+	  patch -d $(B0_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$file \
+	    || { echo "b0: $$file does not apply to the A1 sources"; exit 1; }; \
+	done
+	python3 eco/a1_design.py design.json $(B0_SRC) $@
+
+b0-rtl: $(B0_DESIGN_JSON)
+
+# any rule of the Makefile on B0; the A0 layout is built first where B0's
+# frozen check needs its final DEF
+b0-%: $(B0_DESIGN_JSON)
+	$(MAKE) $* BUILD_DIR=$(B0_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
+	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) PICTURE_REVISION=b0
+
+# the baseline's rules, with A1's sources and only the overlay that frees
+# the nets A0 kept for A1's metal-only changes
+b0base-%: $(A1_DESIGN_JSON)
+	$(MAKE) $* BUILD_DIR=$(B0_BASE_DIR) RTL_FILES='$(A1_RTL_FILES)' FLOW_OVERLAY=flow/b0/baseline.tcl \
+	  FLOW_EXTRA=flow/b0/baseline.tcl PICTURE_REVISION=b0_base
+
+# B0's synthesis against A1's patched RTL: every register of the netlist is
+# proved against the register of the same name in A1's RTL, with B0's clock
+# gates taken as the enables they stand for
+b0-equiv-a1: EQUIV_DIR = $(shell realpath -m $(B0_DIR))/equiv_a1
+b0-equiv-a1: EQUIV_NETLIST = $(B0_DIR)/synth/synth.v
+b0-equiv-a1: EQUIV_RTL_FILES = $(A1_RTL_FILES)
+b0-equiv-a1: EQUIV_HINTS = $(B0_DIR)/synth/stages
+
+b0-equiv-a1: $(B0_DESIGN_JSON) $(A1_DESIGN_JSON)
+	$(MAKE) b0-synth
+	@$(EQUIV_RECIPE)
+
+# sign-off of B0, whole or some groups
+b0-signoff-only:
+	signoff run $(B0_SIGNOFF) -j $(THREADS) $(if $(ONLY),--only $(ONLY)) --out $(B0_DIR)/signoff_$(or $(subst $(comma),_,$(ONLY)),all)
+
+.PHONY: b0-rtl b0-equiv-a1 b0-signoff-only
+
+# these rules are read ahead of the Makefile's own, whose first target stays
+# the default
+.DEFAULT_GOAL :=
