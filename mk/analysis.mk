@@ -23,7 +23,16 @@ clock-branches: clock-trace
 power-split: clock-trace
 	python3 scripts/power_split.py --power $(POWER_DIR) --analysis $(ANALYSIS_DIR)
 
-.PHONY: clock-trace clock-branches power-split
+# the worst setup paths at slow with each one's clock skew
+path-skew: LOG_DIR = $(ANALYSIS_DIR)/logs
+
+path-skew:
+	@[ -f $(ANALYSIS_DB) ] || { echo "path-skew: $(ANALYSIS_DB) is missing"; exit 1; }
+	@export ANALYSIS_DB=$(ANALYSIS_DB) ANALYSIS_DIR=$(ANALYSIS_DIR); \
+	  $(call script_recipe,scripts/worst_path_skew.tcl,worst_path_skew); \
+	  grep -h "^path skew" $(LOG_DIR)/worst_path_skew.log
+
+.PHONY: clock-trace clock-branches power-split path-skew
 
 # these rules are read ahead of the Makefile's own, whose first target stays
 # the default
