@@ -1,5 +1,5 @@
 #!/bin/sh
-# poppy from an all-unknown start: the RTL listed in design.json, the kit's SRAM
+# poppy from an all-unknown start: the RTL listed in design.json (or $DESIGN_JSON), the kit's SRAM
 # and cell models, and one bench top; passes only on the bench's XCHECK PASS
 set -e
 bench=$1
@@ -17,7 +17,7 @@ mkdir -p "$out"
   done
   echo "-v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "-v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}"
   echo "$bench"
 } > "$out/files.f"
 
