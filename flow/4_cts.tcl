@@ -14,6 +14,11 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -max_sink_slew $tree_sink_slew -max_skew $tree_max_skew
 report_clock_skew > $report_dir/4_cts.skew.rpt
 
+# a revision's own channel branches, in place of the builder's
+if {[info procs build_channel_spines] ne ""} {
+  build_channel_spines
+}
+
 # a leaf buffer whose registers all lie in one channel joins that channel's
 # group, or legalization leaves it outside the channel, hundreds of um away
 join_channel_groups
@@ -29,6 +34,9 @@ foreach inst [$block getInsts] {
 # constraints again, now against the built tree
 set_timing_context 1
 estimate_parasitics -placement
+if {[info procs balance_channel_spines] ne ""} {
+  balance_channel_spines
+}
 
 # axi_clk is clk divided outside the block with aligned edges, so its small
 # tree waits at its root for the core tree's mean latency
