@@ -129,8 +129,11 @@ model:
 	$(MAKE) -C model
 
 # no control output unknown after reset, four-state
+XCHECK_DESIGN ?= design.json
+XCHECK_DIR ?= build/tb/xcheck
+
 xcheck:
-	tests/xcheck/run.sh
+	DESIGN_JSON=$(XCHECK_DESIGN) XCHECK_DIR=$(XCHECK_DIR) tests/xcheck/run.sh
 
 # every scan chain of a layout netlist, shifted in the simulator
 SCAN_NETLIST ?= $(BUILD_DIR)/final/final.v
@@ -161,7 +164,7 @@ CHECK_BUILD_DIR = build/$(DESIGN_TOP)/check
 check:
 	@$(TOOLS_PRESENT)
 	$(MAKE) -k BUILD_DIR=$(CHECK_BUILD_DIR) check-bench check-gate-place check-early check-floorplan check-route check-gate-route \
-	  check-equiv check-scan check-clock-tree check-spares check-a1
+	  check-equiv check-scan check-clock-tree check-spares check-a1 check-b0
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
@@ -212,36 +215,48 @@ check-equiv: check-place
 a1-reserve:
 	@export CHECK_DB=$(LAYOUT_DB); $(call script_recipe,scripts/report_a1_reserve.tcl,report_a1_reserve); grep -h "^a1 reserve" $(LOG_DIR)/report_a1_reserve.log
 
-# full sign-off of A0 and of A1 from a clean build, outside CI, one whole
+# full sign-off of A0, A1 and B0 from a clean build, outside CI, one whole
 # sign-off run after the other; SIGNOFF_FLAGS takes --record, and the release
 # bars run on their own (make release), since a release compares its figures
-# with the record
+# with the record. B0's power under its bench's workload run comes from its
+# power configuration, whose check runs alone.
 SIGNOFF_FLAGS ?=
 A1_BUILD_DIR = build/$(DESIGN_TOP)_a1
 
 signoff:
-	rm -rf $(BUILD_DIR) $(A1_BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(A1_BUILD_DIR) $(B0_DIR)
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) a1 a1-synth
 	$(MAKE) views REVISION_DIR=$(A1_BUILD_DIR)
+	$(MAKE) b0-final
+	$(MAKE) b0-views
 	status=0; \
 	$(MAKE) sim || status=1; \
 	$(MAKE) sim-a1 || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) b0-xcheck || status=1; \
 	$(MAKE) scan || status=1; \
 	$(MAKE) scan SCAN_NETLIST=$(A1_BUILD_DIR)/final/final.v BUILD_DIR=$(A1_BUILD_DIR) || status=1; \
+	$(MAKE) b0-scan || status=1; \
 	$(MAKE) clock-tree spares a1-reserve || status=1; \
+	$(MAKE) b0-clock-tree b0-spares || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-views REVISION_DIR=$(A1_BUILD_DIR) || status=1; \
+	$(MAKE) b0-check-views || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final/final.def $(MAKE) -o check-place check-floorplan || status=1; \
+	CHECK_DEF=$(B0_DIR)/final/final.def $(MAKE) -o check-place b0-check-floorplan || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
+	$(MAKE) -o b0-synth b0-equiv EQUIV_NETLIST=$(B0_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
+	$(MAKE) b0-equiv-a1 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
 	signoff run $(A1_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(A1_BUILD_DIR)/signoff || status=1; \
+	signoff run $(B0_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B0_DIR)/signoff || status=1; \
+	signoff run $(B0_POWER_SIGNOFF) -j $(THREADS) --only power,goals --out $(B0_DIR)/signoff_power || status=1; \
 	exit $$status
 
 # release bars on the builds that make signoff left, one level after the other
-RELEASE_CONFIGS ?= $(SIGNOFF_CONFIG) $(A1_SIGNOFF)
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIG) $(A1_SIGNOFF) $(B0_SIGNOFF)
 
 release:
 	status=0; \

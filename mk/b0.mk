@@ -11,6 +11,7 @@ B0_SRC = $(B0_DIR)/src
 B0_DESIGN_JSON = build/iowa_mqm_b0/design.json
 B0_PATCHES = $(sort $(wildcard b0/*.patch))
 B0_SIGNOFF = signoff/$(DESIGN_TOP)_b0.toml
+B0_POWER_SIGNOFF = signoff/$(DESIGN_TOP)_b0_power.toml
 B0_FLOW = $(filter-out flow/b0/baseline.tcl,$(sort $(wildcard flow/b0/*)))
 B0_RTL_FILES = $(shell [ -f $(B0_DESIGN_JSON) ] && python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN_JSON)"))["files"]))')
 
@@ -33,7 +34,8 @@ b0-rtl: $(B0_DESIGN_JSON)
 # frozen check needs its final DEF
 b0-%: $(B0_DESIGN_JSON)
 	$(MAKE) $* BUILD_DIR=$(B0_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
-	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) PICTURE_REVISION=b0
+	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) PICTURE_REVISION=b0 \
+	  XCHECK_DESIGN=$(B0_DESIGN_JSON) XCHECK_DIR=$(B0_DIR)/xcheck
 
 # the baseline's rules, with A1's sources and only the overlay that frees
 # the nets A0 kept for A1's metal-only changes
@@ -53,11 +55,24 @@ b0-equiv-a1: $(B0_DESIGN_JSON) $(A1_DESIGN_JSON)
 	$(MAKE) b0-synth
 	@$(EQUIV_RECIPE)
 
+# continuous integration of B0 as of A0: the same stage gates, early run,
+# floorplan, scan, clock-tree and spare checks and the equivalence of the last
+# netlist, on B0's flow in a folder of its own, with B0's bench, mutants and
+# coverage, and B0's synthesis proved against A1's patched RTL
+B0_CHECK_DIR = $(B0_DIR)/check
+
+check-b0: $(B0_DESIGN_JSON)
+	$(MAKE) -k BUILD_DIR=$(B0_CHECK_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
+	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) SIGNOFF_OUT=$(B0_CHECK_DIR)/signoff \
+	  check-bench check-gate-place check-early check-floorplan check-route check-gate-route \
+	  check-equiv check-scan check-clock-tree check-spares
+	$(MAKE) b0-equiv-a1
+
 # sign-off of B0, whole or some groups
 b0-signoff-only:
 	signoff run $(B0_SIGNOFF) -j $(THREADS) $(if $(ONLY),--only $(ONLY)) --out $(B0_DIR)/signoff_$(or $(subst $(comma),_,$(ONLY)),all)
 
-.PHONY: b0-rtl b0-equiv-a1 b0-signoff-only
+.PHONY: b0-rtl b0-equiv-a1 b0-signoff-only check-b0
 
 # these rules are read ahead of the Makefile's own, whose first target stays
 # the default
