@@ -27,7 +27,13 @@ set_design_rules -same_polarity
 read_rtl -arrays bits -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
-synthesize -stages $out/stages
+# the design as read, in words under the netlist's register names, for a
+# check that pairs registers one by one against other sources' netlist
+set words {}
+if {[info exists ::env(SYNTH_WORDS)]} {
+  set words [list -words $::env(SYNTH_WORDS)]
+}
+synthesize -stages $out/stages {*}$words
 
 # reports
 report_results > $out/results.rpt

@@ -102,6 +102,30 @@ EQUIV_RECIPE = \
   status=$$?; tail -n 5 $(EQUIV_DIR)/equiv.log; \
   [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
 
+# equivalence against other sources: EQUIV_RTL_FILES are synthesized as the
+# netlist's own sources were, and the design as read, its registers named as
+# that synthesis names them, is the reference. Clock gates stand for the
+# enables of their registers, and a clear is taken to end away from a clock
+# edge, as its removal check makes it (revision B0's netlist against A1's
+# patched RTL, whose gates of reset registers open in reset).
+EQUIV_WORDS_RECIPE = \
+  rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/reference && \
+  cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
+  SYNTH_DIR=$(EQUIV_DIR)/reference RTL_FILES='$(EQUIV_RTL_FILES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_WORDS=$(EQUIV_DIR)/in/reference.v $(FLOW_ENV) gatesyn $(SYNTH_SCRIPT) \
+    > $(EQUIV_DIR)/reference.log 2>&1 \
+    || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }; \
+  sed -e 's|@TOP@|$(DESIGN_TOP)|g' \
+      -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+      -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' \
+      -e '/^constants: {}$$/d' \
+      -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' \
+      -e 's|@THREADS@|$(THREADS)|' \
+      tools/equiv_words.yaml > $(EQUIV_DIR)/job.yaml && \
+  cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -n 5 $(EQUIV_DIR)/equiv.log; \
+  [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
+
 # simulation of the testbench, four-state
 SIM_SEED ?= 1
 SIM_RECIPE = \
