@@ -43,17 +43,20 @@ b0base-%: $(A1_DESIGN_JSON)
 	$(MAKE) $* BUILD_DIR=$(B0_BASE_DIR) RTL_FILES='$(A1_RTL_FILES)' FLOW_OVERLAY=flow/b0/baseline.tcl \
 	  FLOW_EXTRA=flow/b0/baseline.tcl PICTURE_REVISION=b0_base
 
-# B0's synthesis against A1's patched RTL: every register of the netlist is
-# proved against the register of the same name in A1's RTL, with B0's clock
-# gates taken as the enables they stand for
+# B0's synthesis against A1's patched RTL, with B0's clock gates taken as the
+# enables they stand for; the reference is A1's RTL as its synthesis reads it,
+# with the registers named as that synthesis names them, because the RTL's
+# plain reading names the bits of unpacked arrays otherwise; scan_en is held
+# low, since a gated register without its enable mux loads whenever the
+# gate's test enable is high
 b0-equiv-a1: EQUIV_DIR = $(shell realpath -m $(B0_DIR))/equiv_a1
 b0-equiv-a1: EQUIV_NETLIST = $(B0_DIR)/synth/synth.v
 b0-equiv-a1: EQUIV_RTL_FILES = $(A1_RTL_FILES)
-b0-equiv-a1: EQUIV_HINTS = $(B0_DIR)/synth/stages
+b0-equiv-a1: EQUIV_CONSTANTS = scan_en: 0
 
 b0-equiv-a1: $(B0_DESIGN_JSON) $(A1_DESIGN_JSON)
 	$(MAKE) b0-synth
-	@$(EQUIV_RECIPE)
+	@$(EQUIV_WORDS_RECIPE)
 
 # continuous integration of B0 as of A0: the same stage gates, early run,
 # floorplan, scan, clock-tree and spare checks and the equivalence of the last
