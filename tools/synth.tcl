@@ -27,6 +27,12 @@ set_design_rules -same_polarity
 read_rtl -arrays bits -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# outputs that a reference for the equivalence check leaves out, as the
+# layout's scan outputs
+if {[info exists ::env(SYNTH_REMOVE_PORTS)] && $::env(SYNTH_REMOVE_PORTS) ne ""} {
+  remove_ports {*}$::env(SYNTH_REMOVE_PORTS)
+}
+
 # the design as read, in words under the netlist's register names, for a
 # check that pairs registers one by one against other sources' netlist
 set words {}

@@ -110,9 +110,11 @@ EQUIV_RECIPE = \
 # patched RTL, whose gates of reset registers open in reset).
 EQUIV_WORDS_RECIPE = \
   rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/reference && \
-  cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
+  $(if $(EQUIV_REMOVED_PORTS), \
+    python3 tools/remove_ports.py $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(EQUIV_REMOVED_PORTS), \
+    cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v) && \
   SYNTH_DIR=$(EQUIV_DIR)/reference RTL_FILES='$(EQUIV_RTL_FILES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-  SYNTH_WORDS=$(EQUIV_DIR)/in/reference.v $(FLOW_ENV) gatesyn $(SYNTH_SCRIPT) \
+  SYNTH_WORDS=$(EQUIV_DIR)/in/reference.v SYNTH_REMOVE_PORTS='$(EQUIV_REMOVED_PORTS)' $(FLOW_ENV) gatesyn $(SYNTH_SCRIPT) \
     > $(EQUIV_DIR)/reference.log 2>&1 \
     || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }; \
   sed -e 's|@TOP@|$(DESIGN_TOP)|g' \
