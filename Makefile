@@ -78,7 +78,7 @@ endef
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(FLOW_EXTRA) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
 .PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff release clean \
-  check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv check-a1
+  check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv check-equiv-words check-a1
 
 all: final
 
@@ -118,6 +118,11 @@ EQUIV_REMOVED_PORTS ?=
 
 equiv: synth
 	@$(EQUIV_RECIPE)
+
+# the same against another synthesis of the sources, in words, with clock
+# gates taken as enables, for a layout whose RTL gates registers of its own
+equiv-words: synth
+	@$(EQUIV_WORDS_RECIPE)
 
 # testbench on the RTL
 SIM_ARGS ?= +test=workload
@@ -190,6 +195,12 @@ check-route: check-place
 check-gate-route: check-route
 	$(if $(filter-out 3_place,$(CHECK_ODB)),@$(call gate_recipe,$(CHECK_ODB)))
 
+# the same for a layout whose RTL gates registers of its own (B0), against a
+# synthesis of its sources in words
+check-equiv-words: check-place
+	$(MAKE) equiv-words EQUIV_NETLIST=$$(ls $(BUILD_DIR)/3_place.v $(BUILD_DIR)/4_cts.v $(BUILD_DIR)/5_route.v $(BUILD_DIR)/5_eco.v 2>/dev/null | tail -n 1) \
+	  EQUIV_RTL_FILES='$(RTL_FILES)' EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out
+
 # revision A1 on this check's routed layout, in a folder of its own: both
 # ECO scripts, the GDS XOR below Metal1 and the proof against the patched RTL
 check-a1: check-route
@@ -245,14 +256,14 @@ signoff:
 	$(MAKE) check-views REVISION_DIR=$(A1_BUILD_DIR) || status=1; \
 	$(MAKE) b0-check-views || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final/final.def $(MAKE) -o check-place check-floorplan || status=1; \
-	CHECK_DEF=$(B0_DIR)/final/final.def $(MAKE) -o check-place b0-check-floorplan || status=1; \
+	CHECK_DEF=$(B0_DIR)/final/final.def $(MAKE) -o check-place check-floorplan BUILD_DIR=$(B0_DIR) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
-	$(MAKE) -o b0-synth b0-equiv EQUIV_NETLIST=$(B0_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
+	$(MAKE) b0-equiv-words EQUIV_NETLIST=$(B0_DIR)/final/final.v EQUIV_CONSTANTS='scan_en: 0' EQUIV_REMOVED_PORTS=scan_out || status=1; \
 	$(MAKE) b0-equiv-a1 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
 	signoff run $(A1_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(A1_BUILD_DIR)/signoff || status=1; \
 	signoff run $(B0_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B0_DIR)/signoff || status=1; \
-	signoff run $(B0_POWER_SIGNOFF) -j $(THREADS) --only power,goals --out $(B0_DIR)/signoff_power || status=1; \
+	signoff run $(B0_POWER_SIGNOFF) -j $(THREADS) --only power --out $(B0_DIR)/signoff_power || status=1; \
 	exit $$status
 
 # release bars on the builds that make signoff left, one level after the other

@@ -68,7 +68,7 @@ check-b0: $(B0_DESIGN_JSON)
 	$(MAKE) -k BUILD_DIR=$(B0_CHECK_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
 	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) SIGNOFF_OUT=$(B0_CHECK_DIR)/signoff \
 	  check-bench check-gate-place check-early check-floorplan check-route check-gate-route \
-	  check-equiv check-scan check-clock-tree check-spares
+	  check-equiv-words check-scan check-clock-tree check-spares
 	$(MAKE) b0-equiv-a1
 
 # sign-off of B0, whole or some groups
