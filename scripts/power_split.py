@@ -171,6 +171,15 @@ def main():
         lines.append(f"  {label:<22} {capacitance[label]:8.2f} {shares[label]:8.3f} {shares[label] / switching_total:7.1%}")
     lines.append(f"  {'all':<22} {sum(capacitance.values()):8.2f} {switching_total:8.3f}")
 
+    # the gated nets switching every cycle, as with every gate open
+    gated_pf = sum(cell["wire_pf"] + cell["pin_pf"] for cell in tree.cells.values()
+                   if cell["part"] in ("clock gates", "gated subtrees"))
+    gated_now = parts["clock gates"]["total"] + parts["gated subtrees"]["total"]
+    lines += ["", "With every clock gate open, the nets that the gates and their subtrees drive switch every cycle "
+              "(estimate at 1.2 V and 128 MHz, the switching of those nets alone)."]
+    lines.append(f"  {gated_pf:.1f} pF, about {gated_pf * 1e-12 * 1.2 ** 2 * 128e6 * 1e3:.1f} mW, against "
+                 f"{gated_now:.2f} mW for the gates and subtrees at the workload")
+
     # cells of the clock network
     masters = collections.defaultdict(lambda: collections.Counter())
     for cell in tree.cells.values():
