@@ -412,6 +412,46 @@ A1 keeps A0's outline, pins, supplies and cells. Its two changes are made with s
 
 A1 must be signed off again at A0's targets. Its r13 views passed the view check with A0's pins, ports and budgets, and the tables above give its figures beside A0's where they differ.
 
+Revision B0
+-----------
+
+B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, run r18), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean clock arrival at the block's registers as ``make clock-tree`` takes it (the mean of the early and late arrival at each register's clock pin, with the layout extracted as sign-off does), for A0's final layout and for B0's layout of run r18.
+
+.. list-table:: Mean register arrival in ns
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk`` A0
+     - ``clk`` B0
+     - B0 − A0
+     - ``axi_clk`` A0
+     - ``axi_clk`` B0
+     - B0 − A0
+   * - slow
+     - 2.439
+     - 2.445
+     - +0.006
+     - 2.402
+     - 2.387
+     - −0.015
+   * - typical
+     - 1.557
+     - 1.557
+     - 0.000
+     - 1.513
+     - 1.505
+     - −0.008
+   * - fast
+     - 1.049
+     - 1.049
+     - 0.000
+     - 1.027
+     - 1.016
+     - −0.011
+
+The views' clock files take the mean arrival in the timer that writes the models, which reads A0's ``clk`` at 2.342 ns at slow, so the table compares the two revisions by one method and not with those files. B0's hand-off views were not yet made, so its models, SPEF and standalone SDC files and their check are open. The spread of B0's ``clk`` registers is 0.484 ns at slow (A0 0.379 ns). B0 draws 35.3 mW at the typical corner on the workload run (A0 53.0 mW).
+
 Known limits
 ------------
 

@@ -1,7 +1,7 @@
 IOWA-MQM specification
 ======================
 
-IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports, about 77 Mpps at minimum frame size. It is one flat block, ``iowa_mqm``, in IHP SG13G2 at 128 MHz, with about 105,000 instances and 18 SRAM macros. Revision A0 is the base layout. Revision A1 is a metal-only respin of A0 that makes two changes with spare cells, described under `A1 respin`_.
+IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports, about 77 Mpps at minimum frame size. It is one flat block, ``iowa_mqm``, in IHP SG13G2 at 128 MHz, with about 105,000 instances and 18 SRAM macros. Revision A0 is the base layout. Revision A1 is a metal-only respin of A0 that makes two changes with spare cells, described under `A1 respin`_. Revision B0 is A1's function laid out afresh in A0's outline with a clock network and register gating planned for power, described under `Revision B0`_.
 
 What is seen at the ports and registers is specified in the IOWA-MQM interface, which binds this document. This document says how the block is built to meet it.
 
@@ -720,6 +720,171 @@ A0 keeps the following for A1.
      - reserve
      - the added gates
 
+Revision B0
+-----------
+
+B0 is the next all-layer revision. Its function is A1's: the A0 RTL with both A1 patches, with B0's own changes kept as patches in ``b0/`` on top of them, so that neither A0's nor A1's sources change. It is laid out afresh in A0's outline with A0's pin shapes and pin order, which sign-off's frozen check holds against A0's final DEF, so that it takes the place of A0 or A1 in a chip. Macros, channels, the grid inside the core and every cell may move, and B0 carries spares in A0's mix and reach for its own metal-only changes. Every A0 target holds, and B0 adds one: at most 45.0 mW at the typical corner on the testbench's workload run at 7.8125 ns. Its clock latency is its own, and the integration notes give its difference from A0's.
+
+The saving comes from the clock network and from register clock gating. Figures below are sign-off's power check and ``make power-split`` unless another source is named. Run r16 is the baseline: A1's sources laid out with A0's flow and settings, whose only change is that the nets A0 kept for A1's metal-only scripts are ordinary nets. Run r17 adds the channel spines alone, and run r18 is B0 with both changes. The records are ``runs/r16_b0_baseline.rst`` and ``runs/r18_b0.rst``.
+
+.. list-table:: Power at the workload in mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part
+     - A0 (r14)
+     - Baseline (r16)
+     - Spines (r17)
+     - B0 (r18)
+   * - clock tree
+     - 20.64
+     - 21.01
+     - 12.59
+     - 10.28
+   * - clock gates
+     - 0.30
+     - 0.30
+     - 0.30
+     - 0.48
+   * - registers
+     - 20.70
+     - 20.77
+     - 20.75
+     - 13.40
+   * - SRAMs
+     - 2.28
+     - 2.28
+     - 2.28
+     - 2.28
+   * - other logic and leakage
+     - 9.09
+     - 9.35
+     - 9.19
+     - 8.91
+   * - total (``power_mw``)
+     - 53.01
+     - 53.69
+     - 45.11
+     - 35.34
+
+Clock network
+~~~~~~~~~~~~~
+
+The tree builder places the leaves of the channels' capture registers at the channels' mouths, because the channels are exclusive regions of their wrappers' cells and new buffers are kept out of them. In the baseline 189 of 240 such leaves drove one register over about 320 um of wire, and the channel and SRAM branches drew 9.0 mW. After the tree is built, each channel's clock sinks on free branches (capture registers of its group and the clock pins of the macros that face it, about 70 a channel) are taken off those leaves and put on a spine: a ``buf_16`` root at the mouth, up to two ``buf_8`` taps up the channel, and ``buf_4`` leaves of at most eight sinks within 120 um, all members of the channel's group. The root is hung higher up the tree while its sinks arrive late and gets delay cells while they arrive early, against the mean arrival of ``clk``'s registers.
+
+.. list-table:: Clock network changes
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Estimate (r14)
+     - Measured
+   * - a spine up each channel
+     - about 7 mW
+     - channel and SRAM branches 9.01 to 1.17 mW, total 53.69 to 45.11 mW (r16 to r17); spread inside each channel 0.03 to 0.08 ns
+   * - a trunk from the west clock pin that never doubles back
+     - not estimated
+     - not built; the tree builder's trunk draws 3.03 mW in r18 against 3.91 mW in r16
+   * - each per-queue gate at its registers, or cloned by region
+     - none at the workload, up to 19 mW with every gate open
+     - not built; with the tree builder's gate cloning allowed, a trial made no copy and the same tree
+   * - larger leaf clusters on free branches
+     - about 0.5 mW
+     - not built; a trial of the tree alone with a cluster diameter of 160 um in place of 80 raised the mean leaf fanout from 4.4 to 4.8 and the tree's skew from 0.30 to 0.50 ns
+   * - gated and free branches balanced to one mean
+     - spread about 0.26 ns
+     - spines balanced to the mean; the spread of ``clk``'s registers is 0.484 ns at slow in r18 (0.302 ns in r16)
+
+The project aims at a clock network of at most 14 mW at the workload and at a spread of ``clk``'s registers of at most 0.25 ns at slow. B0 meets the first (10.76 mW) and misses the second (0.484 ns). The late end of the spread is the registers behind the per-queue gates and the new gates, and the early end registers on free logic branches and behind new gates. With every gate open, the nets that the gates and their subtrees drive would switch 177 pF, about 32.5 mW at 1.2 V (an estimate, 28.5 mW in r16), because B0 gates more registers.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+A free-running register draws about 5.7 uW at the workload and a register behind a closed gate about 0.1 uW. The baseline's instance table gives each free register's power and the toggle rate of its output, which bounds from below how often its enable loads. The gating was sized from that table register by register before the tree was rebuilt: the registers with a load enable in A1's RTL drew 13.0 mW, and gating them was estimated to save about 15 mW with their leaf buffers, less the gates' own power. Only registers with a load enable in A1's RTL are gated, each group of up to about 64 bits behind an ``iowa_clock_gate`` whose test enable is ``scan_en``, and a gate whose registers have an asynchronous reset opens in reset. The SRAM capture registers, which A1 loads every cycle because the macros hold their outputs between reads, stay free.
+
+.. list-table:: Register gating, 62 gates (savings are estimates from the baseline's instance table)
+   :header-rows: 1
+   :widths: 42 8 32 18
+
+   * - Registers
+     - Gates
+     - Enable
+     - Estimated saving
+   * - register file: limits of the eight profiles (296 bits)
+     - 16
+     - the profile's write
+     - 2.34 mW
+   * - register file: event counters (224 bits)
+     - 14
+     - low byte on the event, upper 24 bits on the event with the low byte at FF
+     - 1.53 mW
+   * - register file: operation, profile select, group write data, read data
+     - 4
+     - the write taken, the read data's load
+     - 0.9 mW
+   * - copy-count write queues (224 bits), record and sweep
+     - 6
+     - drain, count or close in the bank, the record's load, the sweep
+     - 1.9 mW
+   * - replicator: held packets, walk, skid, stage 2 and output copy (410 bits)
+     - 6
+     - pop or push of the entry, ``walk_active``, the stage's load
+     - 2.7 mW
+   * - enqueue input and its skid (192 bits)
+     - 3
+     - the stage's load and the entry's push
+     - 1.25 mW
+   * - admission's EW, AR and AD stages, dequeue request select
+     - 7
+     - the stage's registered valid bit
+     - 2.3 mW
+   * - queue manager's state registers
+     - 2
+     - the state's load
+     - 0.3 mW
+   * - AXI address, data and response registers
+     - 4
+     - each handshake
+     - 0.35 mW
+
+The estimates add up to about 13.5 mW against the 9.5 mW that the tree and the gating had to reach together. The free FIFO's entries and the allocator's recycle, popped-slot and list-head arrays stay free (about 2.2 mW of estimate): with a gate for each element, sign-off's reading of the RTL takes each array for a memory written on several clocks, which it cannot map, and its rtl check stops (a first run of B0). The copy-count queues and ``s_axi_rdata``, which A1 writes every cycle with their own value when not loaded, are gated on that load condition, so the gate stands for an enable that the equivalence check proves, and no macro's hold is assumed.
+
+Worst paths
+~~~~~~~~~~~
+
+A rebuilt tree changes the clock skew of every path, so the worst setup paths were listed before the tree was changed (``make path-skew``, the 100 worst endpoints at slow with sign-off's extraction). On A0's final layout the worst 100 have +0.042 to +0.323 ns of slack. Their capture-minus-launch skew, taken from the early capture and late launch arrivals as the timer takes them, is −1.193 to −0.120 ns, and from the mean arrivals −1.000 to +0.121 ns with a mean of −0.012 ns. None of them leans on skew: 81 are SRAM read paths into the capture registers, 16 run from the queue state and admission registers into the queue's byte and count registers, and 3 are enables of per-queue gates, which lose about 1.0 ns to the gate's own subtree. They are given to placement and to the spines, with no skew on purpose, so no power is spent on skew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Paths
+     - A0, slack and skew
+     - B0 (r18), slack and skew
+     - Given to
+   * - SRAM read into its capture registers
+     - +0.212 to +0.323 ns, −0.27 to −0.19 ns
+     - +0.267 to +0.300 ns, −0.26 to −0.23 ns
+     - placement (capture registers fixed beside their pins) and the spine, which puts both ends on one leaf group
+   * - queue state, admission and dequeue registers to the byte, count and list registers
+     - +0.042 to +0.320 ns, −0.23 to −0.12 ns
+     - +0.054 to +0.299 ns, −0.35 to −0.12 ns
+     - placement
+   * - enables of the per-queue gates
+     - +0.114 to +0.290 ns, −1.19 to −1.01 ns
+     - +0.086 to +0.294 ns, −1.29 to −1.12 ns
+     - placement; the gates' subtrees stay as the tree builder makes them
+
+Sign-off's setup slack at slow is +0.057 ns on A0 and +0.054 ns on B0 (r18).
+
+Sign-off of B0
+~~~~~~~~~~~~~~
+
+``signoff/iowa_mqm_b0.toml`` includes the locked B0 limits, which name the workload run ``test=workload``. B0's bench repeats A1's runs, each with ``+a1`` (the reference model's A1 rules), so its workload run is named ``test=workload,a1``. Without ``+a1`` the workload run fails on A1's function (561 errors, events one cycle earlier than A0's rules allow), and the testbench is locked. The power and IR-drop checks of the main configuration therefore stop on the run's name. ``signoff/iowa_mqm_b0_power.toml`` runs those two checks on the same files with the run's plusargs, and gives B0's power and drop. The three items stand in ``signoff/pending``.
+
+The gates that open in reset take the core reset into their enables. Sign-off's crossings check, which traces the raw ``rst_n`` pin through the test-mode reset mux, then finds the reset pin reaching the gates' enable pins, and fails in r18. The enables have to take the open-in-reset term from the synchronizer's last stage, which is not the test mux's output, or from a register. That change is not made yet.
+
+
 Verification
 ------------
 
@@ -829,7 +994,7 @@ The figures below come from run r11 (the layout of commit 4f06c96, the first tha
 Known limits
 ------------
 
-A0's clock tree stays as built, since its layout is frozen, and A1 keeps it. The figures below come from run r14, which read the layout and power check of run r13. None of them breaks a target, and no change follows in this revision.
+A0's clock tree stays as built, since its layout is frozen, and A1 keeps it. Revision B0 (above) makes the changes listed at the end of this section. The figures below come from run r14, which read the layout and power check of run r13. None of them breaks a target, and no change follows in this revision.
 
 The clock network draws 20.9 mW of the 53.0 mW at the testbench workload, as much as the registers themselves (20.7 mW). The branches to the 363 capture registers in the channels and the 34 SRAM clock pins take 9.4 mW of it, because most of their leaf buffers drive a single register over about 320 um of wire. The gated subtrees draw 0.6 mW only because the workload keeps most per-queue gates closed. With every gate open they would draw about 29 mW (an estimate that no workload has measured).
 

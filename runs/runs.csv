@@ -14,3 +14,6 @@ r13,4234422,NUM_QUEUES 144 frozen outline,make signoff from a clean checkout: wh
 r13,4234422 A1 scripts,A1 metal-only,make signoff from a clean checkout: whole sign-off of A1,0.053,,0.040,,0,1818221,113051,r13_make_signoff.rst
 r15,095d693,NUM_QUEUES 144 frozen outline,release bars and DRC with the extra rules on run r13's layout,0.057,,0.040,,0,1818221,113051,r15_handoff_1_0_1.rst
 r15,f09710b A1 scripts,A1 metal-only,release bars and DRC with the extra rules on run r13's layout,0.053,,0.040,,0,1818221,113051,r15_handoff_1_0_1.rst
+r16,b4f01e6,A1 sources with A0's flow (B0 baseline),routed final layout and power check,0.019,0.00,0.041,,0,,,r16_b0_baseline.rst
+r17,e8980c4,A1 sources with B0's channel spines,routed final layout and power check,0.028,0.00,0.071,,0,,,r18_b0.rst
+r18,c43fc4f,B0: A1 sources with B0's gating and spines,whole sign-off of B0 (SIGNOFF FAIL on crossings and the workload run's name),0.054,,0.077,,0,1822450,114005,r18_b0.rst

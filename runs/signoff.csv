@@ -39,3 +39,22 @@ iowa_mqm_a1,setup_slack_ns,0.053174
 iowa_mqm_a1,synth_cells,87405
 iowa_mqm_a1,timed_endpoints,72734
 iowa_mqm_a1,wire_length_um,9.71931e+06
+iowa_mqm_b0,bench_dequeued_per_cycle,1
+iowa_mqm_b0,bench_enqueued_per_cycle,1
+iowa_mqm_b0,bench_inorder_copies_per_cycle,1
+iowa_mqm_b0,bench_one_bank_copies_per_cycle,0.9974
+iowa_mqm_b0,bench_one_bank_mixed_per_cycle,0.9987
+iowa_mqm_b0,bench_one_bank_two_copy_per_cycle,0.8951
+iowa_mqm_b0,bench_refill_enqueued_per_cycle,1
+iowa_mqm_b0,cell_area_um2,1.82245e+06
+iowa_mqm_b0,core_area_um2,5.84163e+06
+iowa_mqm_b0,die_area_um2,5.95408e+06
+iowa_mqm_b0,excepted_endpoints,14890
+iowa_mqm_b0,exceptions,6
+iowa_mqm_b0,hold_slack_ns,0.076712
+iowa_mqm_b0,max_delays_ns,7.8
+iowa_mqm_b0,period_ns,7.8125
+iowa_mqm_b0,setup_slack_ns,0.054462
+iowa_mqm_b0,synth_cells,85046
+iowa_mqm_b0,timed_endpoints,72862
+iowa_mqm_b0,wire_length_um,9.47724e+06

@@ -1,12 +1,37 @@
 # IOWA-MQM
 
-IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle from the buffer manager, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against one of eight threshold profiles, links admitted copies into its egress queues, and answers the egress scheduler's dequeue requests in exactly five cycles. A stored packet's handle goes back to the buffer manager once its last copy has left. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. Revision A0 is the base layout. Revision A1 is a metal-only respin of it with two changes: an event in the cycle of the tail write with a head bypass for the next dequeue, and a sticky copy-count underflow flag.
+IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle from the buffer manager, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against one of eight threshold profiles, links admitted copies into its egress queues, and answers the egress scheduler's dequeue requests in exactly five cycles. A stored packet's handle goes back to the buffer manager once its last copy has left. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. Revision A0 is the base layout. Revision A1 is a metal-only respin of it with two changes: an event in the cycle of the tail write with a head bypass for the next dequeue, and a sticky copy-count underflow flag. Revision B0, the next all-layer revision, is A1's function laid out afresh in A0's outline and pins with a clock network and register gating planned for power; it is built but not yet signed off (below).
 
 ![Floorplan of A0: macros by name, channels, standard cells by RTL unit, spare clusters and pin groups (make pictures, final DEF of run r13's layout; A1 differs only in its wires)](runs/a0_floorplan.png)
 
 The signal routing of the same layout is in [runs/a0_routing.png](runs/a0_routing.png).
 
-The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R23) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`.
+The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan, revision B0), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R23 and B1 to B4) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`, and B0's own changes as a patch in `b0/` on top of A1's and as layout settings in `flow/b0/`.
+
+## Revision B0 (release 1.1 in progress)
+
+B0 is built from commit c43fc4f (run r18). It keeps A0's outline, pin shapes and pin order (sign-off's frozen check passes against A0's final DEF) and adds two changes, each measured against a baseline of A1's sources laid out with A0's flow (run r16): a clock spine up each macro channel in place of the tree builder's single-register leaves, and 62 clock gates over the free-running registers that have a load enable in A1's RTL. The SRAM capture registers stay free. The specification's section "Revision B0" gives the plan with each change's estimate and measured gain, and `runs/r16_b0_baseline.rst` and `runs/r18_b0.rst` the runs.
+
+| Target | Specification | A0 (r13, r14) | B0 (r18) |
+|---|---|---|---|
+| Power, typical, bench workload | at most 45.0 mW for B0 | 53.0 mW | 35.3 mW (power configuration, see below) |
+| Core clock, slow corner | 7.8125 ns | +0.057 ns setup | +0.054 ns setup |
+| Hold, every corner | met | +0.040 ns | +0.077 ns |
+| Static IR drop | 3% per rail | 0.26% | 0.12% (power configuration) |
+| Clock slew | 150 ps | 94.6 ps | 106.0 ps |
+| Throughput | 1.0 and 1.0 a cycle | 1.0 and 1.0 | 1.0 and 1.0 under the A1 rules |
+| Outline, pins, pin order | A0's | frozen | frozen check passes |
+| Instances | about 105,000 | 113,051 placed | 114,005 placed, 85,046 synthesized |
+| Coverage, mutants | the locked bars | 98.9%, 98.2%; 29 of 30, 20 of 20 | 98.9%, 98.2%; 93.3%, 100% |
+| Spares | about 2%, 200 um reach | 2.06%, 134.8 um | 2.06%, 137.7 um |
+| Clock network power (own aim 14 mW) | none | 20.9 mW | 10.8 mW |
+| Spread of clk's registers at slow (own aim 0.25 ns) | none | 0.379 ns | 0.484 ns (missed) |
+
+Power splits as clock tree 21.0 to 10.3 mW and registers 20.8 to 13.4 mW from the baseline (53.7 mW) to B0; the spines alone gave 45.1 mW (run r17). `iowa_mqm_b0` ends in SIGNOFF FAIL with 26 checks passed (run r18), and four items are open in `signoff/pending`:
+- power, ir and goals: the locked B0 limits name the workload run `test=workload`, but B0's bench repeats A1's runs with `+a1` (the locked testbench needs it for A1's function), so the run is named `test=workload,a1` and the checks stop on the name. `signoff/iowa_mqm_b0_power.toml` runs the same checks on the same files with the run's plusargs, and its figures are the ones above. B0 is therefore not signed off on power by its own configuration, although its power is 35.3 mW.
+- crossings: the gates that open in reset take the core reset after the test-mode mux into their enables, and sign-off finds the raw `rst_n` reaching the gates. The term is to come from the reset synchronizer's last stage; not done yet.
+
+Also open for B0: its hand-off views and their check (the integration notes give its clock latency against A0's from `make clock-tree`: within 0.006 ns for clk and 0.015 ns for axi_clk at every corner), DRC with the kit's extra rules, `make signoff` as one command with all three levels, and `make release` on B0. Its equivalence with A1's patched RTL and of its routed netlist with its RTL are proved for the design with the registers free, not register by register (finding B4 asks for the latter; a paired run finds 381 registers without a partner). The clock spread aim of 0.25 ns is missed (0.484 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files (checked on commit 6ad3371).
 
 ## Release 1.0.1
 
@@ -72,7 +97,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check (1,788 s on 8 threads for commit d8f20d0, on a clean clone with an empty HOME, beside a sign-off run) |
+| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check; then the same for B0 in a folder of its own, with B0's synthesis proved against A1's RTL (1,788 s on 8 threads for commit d8f20d0, on a clean clone with an empty HOME, beside a sign-off run) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
 | `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, a standalone SDC for each mode and corner, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
 | `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1 |
@@ -84,7 +109,9 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 | `make scan`, `clock-tree`, `spares` | the project's own checks of a layout |
 | `make model` | the protocol models, outside CI |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
-| `make signoff` | A0 and A1 from a clean build: GDS, views, A1's scripts, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record); 1 h 44 min (run r13, commit 4234422) to 2 h 59 min (commit 718f901 on another machine of the same kind) on 8 threads, with the same verdicts and figures; the views and their check now also time each final netlist flat, which neither run included (`make views` took 818 s for each revision here, both side by side) |
-| `make release` | sign-off's release bars on both levels, on the builds that `make signoff` left |
+| `make b0-final`, `b0-scan`, `b0-clock-tree`, ... | any rule on revision B0 in its own build folder (`b0base-` for the baseline); `make b0-equiv-a1` proves B0's synthesis against A1's patched RTL, `make equiv-words` a netlist against a synthesis of its sources |
+| `make path-skew` | the 100 worst setup paths at slow with their clock skew |
+| `make signoff` | A0, A1 and B0 from a clean build (B0 added for release 1.1 and not yet run as one command): GDS, views, A1's scripts, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record); 1 h 44 min (run r13, commit 4234422) to 2 h 59 min (commit 718f901 on another machine of the same kind) on 8 threads, with the same verdicts and figures; the views and their check now also time each final netlist flat, which neither run included (`make views` took 818 s for each revision here, both side by side) |
+| `make release` | sign-off's release bars on A0, A1 and B0, on the builds that `make signoff` left; B0's fails while its items in `signoff/pending` are open |
 
 CI runs `.ci/run`, which calls `make check`.
