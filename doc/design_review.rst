@@ -155,7 +155,7 @@ The plan's section on revision B0 was reviewed before any B0 work, with only the
      - A chip balances its tree to A0's mean ``clk`` arrival. B0 shortens its trunk and its gated branches, so its latency moves, sign-off counts B0's port budgets from B0's own arrival and cannot see that, and nothing held B0's pins to A0's.
      - major
      - B0 is held to A0's pin shapes, pin order and outline by sign-off's frozen check against A0's final DEF. Its latency is its own, the views carry it, and the integration notes give the difference from A0 at each corner.
-     - sign-off's frozen check on B0 (r18): pass (pins, pin order, outline); ``make check-views`` on B0: not run yet (the views of B0 are not made); the latency table of the integration notes
+     - sign-off's frozen check on B0 (r18): pass (pins, pin order, outline); ``make check-views`` on B0's views (r18): pass; the latency table of the integration notes
    * - B3
      - A0's worst setup paths were taken to lean on 0.212 to 1.331 ns of capture-minus-launch skew, so that a balanced tree would leave the worst at about −0.16 to −0.25 ns.
      - major

@@ -415,9 +415,9 @@ A1 must be signed off again at A0's targets. Its r13 views passed the view check
 Revision B0
 -----------
 
-B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, run r18), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean clock arrival at the block's registers as ``make clock-tree`` takes it (the mean of the early and late arrival at each register's clock pin, with the layout extracted as sign-off does), for A0's final layout and for B0's layout of run r18.
+B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, run r18), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r18's layout.
 
-.. list-table:: Mean register arrival in ns
+.. list-table:: Mean register arrival in ns (views)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -429,28 +429,28 @@ B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-
      - ``axi_clk`` B0
      - B0 − A0
    * - slow
-     - 2.439
-     - 2.445
-     - +0.006
-     - 2.402
-     - 2.387
-     - −0.015
+     - 2.3420
+     - 2.3432
+     - +0.0012
+     - 2.2931
+     - 2.2793
+     - −0.0138
    * - typical
-     - 1.557
-     - 1.557
-     - 0.000
-     - 1.513
-     - 1.505
-     - −0.008
+     - 1.4991
+     - 1.4999
+     - +0.0008
+     - 1.4529
+     - 1.4458
+     - −0.0071
    * - fast
-     - 1.049
-     - 1.049
-     - 0.000
-     - 1.027
-     - 1.016
-     - −0.011
+     - 1.0146
+     - 1.0176
+     - +0.0030
+     - 0.9942
+     - 0.9831
+     - −0.0111
 
-The views' clock files take the mean arrival in the timer that writes the models, which reads A0's ``clk`` at 2.342 ns at slow, so the table compares the two revisions by one method and not with those files. B0's hand-off views were not yet made, so its models, SPEF and standalone SDC files and their check are open. The spread of B0's ``clk`` registers is 0.484 ns at slow (A0 0.379 ns). B0 draws 35.3 mW at the typical corner on the workload run (A0 53.0 mW).
+``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` +0.006, 0.000 and 0.000 ns, ``axi_clk`` −0.015, −0.008 and −0.011 ns). B0's views of run r18's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.484 ns at slow (A0 0.379 ns). B0 draws 35.3 mW at the typical corner on the workload run (A0 53.0 mW). B0 is not yet signed off (see the README).
 
 Known limits
 ------------

@@ -68,7 +68,12 @@ The first run
 
 A first B0 layout gated the free FIFO's entries and the allocator's recycle, popped-slot and list-head arrays with a gate for each element, and drew 34.15 mW. Its sign-off stopped in the rtl check: sign-off's reading of the RTL takes each of those arrays for a memory written on several clocks (``Not mapping memory u_queue_manager.u_free_fifo.entry ... write clock 1 is incompatible with other clocks``) and leaves it as a ``$mem_v2`` cell. Those arrays now stay free. That layout also had one SRAM data pin over the slew limit after the routed repair (0.684 ns against 0.595 ns at ``u_group_table`` ``A_DIN[30]``), which r18 does not have; the routed repair has no second round for slew.
 
+Views
+-----
+
+``make views`` and ``make check-views`` on the same layout, with 4 threads beside CI, took 149 s and about 5 minutes and pass: LEF, pins and pin order against the DEF, netlists, Liberty ports, budgets, SPEF at each corner, the standalone SDC files (307 ports, slack equal with the project's constraints), the model arcs within their bounds, and the clock latency. The mean register arrival of ``clk`` is 2.343, 1.500 and 1.018 ns at slow, typical and fast, within 0.003 ns of A0's views.
+
 Not run
 -------
 
-B0's hand-off views and their check, DRC with the kit's extra rules, and ``make signoff`` as one command. The crossings item is not fixed. The equivalence with A1 is proved for the design, not register by register.
+DRC with the kit's extra rules, and ``make signoff`` as one command. The crossings item is not fixed. The equivalence with A1 is proved for the design, not register by register.

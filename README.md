@@ -31,7 +31,7 @@ Power splits as clock tree 21.0 to 10.3 mW and registers 20.8 to 13.4 mW from th
 - power, ir and goals: the locked B0 limits name the workload run `test=workload`, but B0's bench repeats A1's runs with `+a1` (the locked testbench needs it for A1's function), so the run is named `test=workload,a1` and the checks stop on the name. `signoff/iowa_mqm_b0_power.toml` runs the same checks on the same files with the run's plusargs, and its figures are the ones above. B0 is therefore not signed off on power by its own configuration, although its power is 35.3 mW.
 - crossings: the gates that open in reset take the core reset after the test-mode mux into their enables, and sign-off finds the raw `rst_n` reaching the gates. The term is to come from the reset synchronizer's last stage; not done yet.
 
-Also open for B0: its hand-off views and their check (the integration notes give its clock latency against A0's from `make clock-tree`: within 0.006 ns for clk and 0.015 ns for axi_clk at every corner), DRC with the kit's extra rules, `make signoff` as one command with all three levels, and `make release` on B0. Its equivalence with A1's patched RTL and of its routed netlist with its RTL are proved for the design with the registers free, not register by register (finding B4 asks for the latter; a paired run finds 381 registers without a partner). The clock spread aim of 0.25 ns is missed (0.484 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files (checked on commit 6ad3371).
+B0's hand-off views of run r18's layout pass `make check-views`, and the integration notes give its mean register arrival against A0's: within 0.003 ns for clk and 0.014 ns for axi_clk at every corner. Also open for B0: DRC with the kit's extra rules, `make signoff` as one command with all three levels, and `make release` on B0. Its equivalence with A1's patched RTL and of its routed netlist with its RTL are proved for the design with the registers free, not register by register (finding B4 asks for the latter; a paired run finds 381 registers without a partner). The clock spread aim of 0.25 ns is missed (0.484 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files (checked on commit 6ad3371).
 
 ## Release 1.0.1
 
