@@ -31,16 +31,17 @@ $(B0_DESIGN_JSON): $(A1_DESIGN_JSON) $(B0_PATCHES) eco/a1_design.py mk/b0.mk
 b0-rtl: $(B0_DESIGN_JSON)
 
 # any rule of the Makefile on B0; the A0 layout is built first where B0's
-# frozen check needs its final DEF
+# frozen check needs its final DEF. REVISION_DIR is named too, because the
+# calling make exports its own (A0's) to the views, pictures and DRC rules
 b0-%: $(B0_DESIGN_JSON)
-	$(MAKE) $* BUILD_DIR=$(B0_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
+	$(MAKE) $* BUILD_DIR=$(B0_DIR) REVISION_DIR=$(B0_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
 	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) PICTURE_REVISION=b0 \
 	  XCHECK_DESIGN=$(B0_DESIGN_JSON) XCHECK_DIR=$(B0_DIR)/xcheck
 
 # the baseline's rules, with A1's sources and only the overlay that frees
 # the nets A0 kept for A1's metal-only changes
 b0base-%: $(A1_DESIGN_JSON)
-	$(MAKE) $* BUILD_DIR=$(B0_BASE_DIR) RTL_FILES='$(A1_RTL_FILES)' FLOW_OVERLAY=flow/b0/baseline.tcl \
+	$(MAKE) $* BUILD_DIR=$(B0_BASE_DIR) REVISION_DIR=$(B0_BASE_DIR) RTL_FILES='$(A1_RTL_FILES)' FLOW_OVERLAY=flow/b0/baseline.tcl \
 	  FLOW_EXTRA=flow/b0/baseline.tcl PICTURE_REVISION=b0_base
 
 # B0's synthesis against A1's patched RTL, with B0's clock gates taken as the
