@@ -415,7 +415,7 @@ A1 must be signed off again at A0's targets. Its r13 views passed the view check
 Revision B0
 -----------
 
-B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, run r18), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r18's layout.
+B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, runs r18 and r19), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r19's layout.
 
 .. list-table:: Mean register arrival in ns (views)
    :header-rows: 1
@@ -430,27 +430,27 @@ B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-
      - B0 − A0
    * - slow
      - 2.3420
-     - 2.3432
-     - +0.0012
+     - 2.2854
+     - −0.0566
      - 2.2931
-     - 2.2793
-     - −0.0138
+     - 2.2802
+     - −0.0129
    * - typical
      - 1.4991
-     - 1.4999
-     - +0.0008
+     - 1.4855
+     - −0.0136
      - 1.4529
-     - 1.4458
-     - −0.0071
+     - 1.4444
+     - −0.0085
    * - fast
      - 1.0146
-     - 1.0176
-     - +0.0030
+     - 1.0175
+     - +0.0029
      - 0.9942
-     - 0.9831
-     - −0.0111
+     - 0.9804
+     - −0.0138
 
-``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` +0.006, 0.000 and 0.000 ns, ``axi_clk`` −0.015, −0.008 and −0.011 ns). B0's views of run r18's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.484 ns at slow (A0 0.379 ns). B0 draws 35.3 mW at the typical corner on the workload run (A0 53.0 mW). B0 is not yet signed off (see the README).
+``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` −0.060, −0.018 and −0.001 ns, ``axi_clk`` −0.026, −0.015 and −0.017 ns). By the views, B0 clocks its ``clk`` registers 0.057 ns earlier than A0 at slow: a chip that keeps A0's balance point gives B0's inputs that much less setup time and its outputs that much more. At fast, where hold is judged, the difference is 0.003 ns the other way. B0's views of run r19's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.501 ns at slow (A0 0.379 ns). B0 draws 34.9 mW at the typical corner on the workload run (A0 53.0 mW). B0 is not signed off on power by its own configuration (see the README).
 
 Known limits
 ------------

@@ -725,33 +725,38 @@ Revision B0
 
 B0 is the next all-layer revision. Its function is A1's: the A0 RTL with both A1 patches, with B0's own changes kept as patches in ``b0/`` on top of them, so that neither A0's nor A1's sources change. It is laid out afresh in A0's outline with A0's pin shapes and pin order, which sign-off's frozen check holds against A0's final DEF, so that it takes the place of A0 or A1 in a chip. Macros, channels, the grid inside the core and every cell may move, and B0 carries spares in A0's mix and reach for its own metal-only changes. Every A0 target holds, and B0 adds one: at most 45.0 mW at the typical corner on the testbench's workload run at 7.8125 ns. Its clock latency is its own, and the integration notes give its difference from A0's.
 
-The saving comes from the clock network and from register clock gating. Figures below are sign-off's power check and ``make power-split`` unless another source is named. Run r16 is the baseline: A1's sources laid out with A0's flow and settings, whose only change is that the nets A0 kept for A1's metal-only scripts are ordinary nets. Run r17 adds the channel spines alone, and run r18 is B0 with both changes. The records are ``runs/r16_b0_baseline.rst`` and ``runs/r18_b0.rst``.
+The saving comes from the clock network and from register clock gating. Figures below are sign-off's power check and ``make power-split`` unless another source is named. Run r16 is the baseline: A1's sources laid out with A0's flow and settings, whose only change is that the nets A0 kept for A1's metal-only scripts are ordinary nets. Run r17 adds the channel spines alone, and run r18 is B0 with both changes. Run r19 is B0 again, with the open-in-reset term of the gates taken from the reset synchronizers (see Sign-off of B0 below) and laid out anew; it is the B0 that the README reports. The records are ``runs/r16_b0_baseline.rst``, ``runs/r18_b0.rst`` and ``runs/r19_b0.rst``.
 
 .. list-table:: Power at the workload in mW
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 15
 
    * - Part
      - A0 (r14)
      - Baseline (r16)
      - Spines (r17)
      - B0 (r18)
+     - B0 (r19)
    * - clock tree
      - 20.64
      - 21.01
      - 12.59
      - 10.28
+     - 9.72
    * - clock gates
      - 0.30
      - 0.30
      - 0.30
+     - 0.48
      - 0.48
    * - registers
      - 20.70
      - 20.77
      - 20.75
      - 13.40
+     - 13.46
    * - SRAMs
+     - 2.28
      - 2.28
      - 2.28
      - 2.28
@@ -761,11 +766,13 @@ The saving comes from the clock network and from register clock gating. Figures 
      - 9.35
      - 9.19
      - 8.91
+     - 8.94
    * - total (``power_mw``)
      - 53.01
      - 53.69
      - 45.11
      - 35.34
+     - 34.87
 
 Clock network
 ~~~~~~~~~~~~~
@@ -784,7 +791,7 @@ The tree builder places the leaves of the channels' capture registers at the cha
      - channel and SRAM branches 9.01 to 1.17 mW, total 53.69 to 45.11 mW (r16 to r17); spread inside each channel 0.03 to 0.08 ns
    * - a trunk from the west clock pin that never doubles back
      - not estimated
-     - not built; the tree builder's trunk draws 3.03 mW in r18 against 3.91 mW in r16
+     - not built; the tree builder's trunk draws 3.03 mW in r18 and 2.35 mW in r19 against 3.91 mW in r16
    * - each per-queue gate at its registers, or cloned by region
      - none at the workload, up to 19 mW with every gate open
      - not built; with the tree builder's gate cloning allowed, a trial made no copy and the same tree
@@ -793,9 +800,9 @@ The tree builder places the leaves of the channels' capture registers at the cha
      - not built; a trial of the tree alone with a cluster diameter of 160 um in place of 80 raised the mean leaf fanout from 4.4 to 4.8 and the tree's skew from 0.30 to 0.50 ns
    * - gated and free branches balanced to one mean
      - spread about 0.26 ns
-     - spines balanced to the mean; the spread of ``clk``'s registers is 0.484 ns at slow in r18 (0.302 ns in r16)
+     - spines balanced to the mean; the spread of ``clk``'s registers is 0.484 ns at slow in r18 and 0.501 ns in r19 (0.302 ns in r16)
 
-The project aims at a clock network of at most 14 mW at the workload and at a spread of ``clk``'s registers of at most 0.25 ns at slow. B0 meets the first (10.76 mW) and misses the second (0.484 ns). The late end of the spread is the registers behind the per-queue gates and the new gates, and the early end registers on free logic branches and behind new gates. With every gate open, the nets that the gates and their subtrees drive would switch 177 pF, about 32.5 mW at 1.2 V (an estimate, 28.5 mW in r16), because B0 gates more registers.
+The project aims at a clock network of at most 14 mW at the workload and at a spread of ``clk``'s registers of at most 0.25 ns at slow. B0 meets the first (10.76 mW in r18, 10.19 mW in r19) and misses the second (0.484 ns in r18, 0.501 ns in r19). The late end of the spread is the registers behind the per-queue gates and the new gates, and the early end registers on free logic branches and behind new gates. With every gate open, the nets that the gates and their subtrees drive would switch 177 pF, about 32.5 mW at 1.2 V in r18 (an estimate; 183.9 pF and 33.9 mW in r19, 28.5 mW in r16), because B0 gates more registers.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -860,29 +867,29 @@ A rebuilt tree changes the clock skew of every path, so the worst setup paths we
 
    * - Paths
      - A0, slack and skew
-     - B0 (r18), slack and skew
+     - B0 (r19), slack and skew
      - Given to
    * - SRAM read into its capture registers
      - +0.212 to +0.323 ns, −0.27 to −0.19 ns
-     - +0.267 to +0.300 ns, −0.26 to −0.23 ns
+     - +0.266 to +0.293 ns, −0.26 to −0.23 ns
      - placement (capture registers fixed beside their pins) and the spine, which puts both ends on one leaf group
    * - queue state, admission and dequeue registers to the byte, count and list registers
      - +0.042 to +0.320 ns, −0.23 to −0.12 ns
-     - +0.054 to +0.299 ns, −0.35 to −0.12 ns
+     - +0.050 to +0.292 ns, −0.36 to −0.10 ns
      - placement
    * - enables of the per-queue gates
      - +0.114 to +0.290 ns, −1.19 to −1.01 ns
-     - +0.086 to +0.294 ns, −1.29 to −1.12 ns
+     - +0.033 to +0.227 ns, −1.26 to −1.11 ns
      - placement; the gates' subtrees stay as the tree builder makes them
 
-Sign-off's setup slack at slow is +0.057 ns on A0 and +0.054 ns on B0 (r18).
+Sign-off's setup slack at slow is +0.057 ns on A0, and on B0 +0.054 ns in r18 and +0.010 ns in r19. The worst of B0's paths in r19 is an enable of a per-queue gate; the flow read it 0.023 ns kinder than sign-off, inside the routed repair's margin of 0.03 ns.
 
 Sign-off of B0
 ~~~~~~~~~~~~~~
 
 ``signoff/iowa_mqm_b0.toml`` includes the locked B0 limits, which name the workload run ``test=workload``. B0's bench repeats A1's runs, each with ``+a1`` (the reference model's A1 rules), so its workload run is named ``test=workload,a1``. Without ``+a1`` the workload run fails on A1's function (561 errors, events one cycle earlier than A0's rules allow), and the testbench is locked. The power and IR-drop checks of the main configuration therefore stop on the run's name. ``signoff/iowa_mqm_b0_power.toml`` runs those two checks on the same files with the run's plusargs, and gives B0's power and drop. The three items stand in ``signoff/pending``.
 
-The gates that open in reset take the core reset into their enables. Sign-off's crossings check, which traces the raw ``rst_n`` pin through the test-mode reset mux, then finds the reset pin reaching the gates' enable pins, and fails in r18. The enables have to take the open-in-reset term from the synchronizer's last stage, which is not the test mux's output, or from a register. That change is not made yet.
+The gates that open in reset first took the core reset, after the test-mode mux, into their enables. Synthesis then built that reset net with the raw ``rst_n`` beside the mux (``rst_n`` and the synchronizer's last stage into one AND term, which case analysis on ``test_mode`` cannot remove), and sign-off's crossings check found the pin reaching 6,787 gate and register pins in r18. Since commit 8c45318 (``b0/b0_reset_sync_gates.patch``) the gates take ``sync_reset_n`` from each reset synchronizer instead: its last stage in functional operation, and high in test mode, where the tester's reset clears the registers directly and each gate keeps its own enable. The reset pin then reaches only the synchronizer's first stage and the test mux, and the crossings check passes (r19). The equivalence with A1's RTL holds with ``test_mode`` free; a first version that took the last stage alone differed from A1 in test mode, where a gate stayed open after the pin's release.
 
 
 Verification

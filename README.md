@@ -10,28 +10,31 @@ The specification is in `doc/`: `interface.rst` (ports, protocols and registers)
 
 ## Revision B0 (release 1.1 in progress)
 
-B0 is built from commit c43fc4f (run r18). It keeps A0's outline, pin shapes and pin order (sign-off's frozen check passes against A0's final DEF) and adds two changes, each measured against a baseline of A1's sources laid out with A0's flow (run r16): a clock spine up each macro channel in place of the tree builder's single-register leaves, and 62 clock gates over the free-running registers that have a load enable in A1's RTL. The SRAM capture registers stay free. The specification's section "Revision B0" gives the plan with each change's estimate and measured gain, and `runs/r16_b0_baseline.rst` and `runs/r18_b0.rst` the runs.
+B0 is built from commit 8c45318 (run r19; later commits change no B0 source or setting). Its figures below come from a build of that commit in the working tree, whose final DEF has the same checksum as the B0 layout that `make signoff` built from a clean checkout of the same commit. It keeps A0's outline, pin shapes and pin order (sign-off's frozen check passes against A0's final DEF) and adds two changes, each measured against a baseline of A1's sources laid out with A0's flow (run r16): a clock spine up each macro channel in place of the tree builder's single-register leaves, and 62 clock gates over the free-running registers that have a load enable in A1's RTL. The SRAM capture registers stay free. The gates that open in reset take each reset synchronizer's last stage, so that no path runs from a reset pin into an enable. The specification's section "Revision B0" gives the plan with each change's estimate and measured gain, and `runs/r16_b0_baseline.rst`, `runs/r18_b0.rst` and `runs/r19_b0.rst` the runs.
 
-| Target | Specification | A0 (r13, r14) | B0 (r18) |
+![Floorplan of B0: macros by name, channels, standard cells by RTL unit, spare clusters and pin groups (make pictures, final DEF of run r19's layout)](runs/b0_floorplan.png)
+
+| Target | Specification | A0 (r13, r14) | B0 (r19) |
 |---|---|---|---|
-| Power, typical, bench workload | at most 45.0 mW for B0 | 53.0 mW | 35.3 mW (power configuration, see below) |
-| Core clock, slow corner | 7.8125 ns | +0.057 ns setup | +0.054 ns setup |
-| Hold, every corner | met | +0.040 ns | +0.077 ns |
-| Static IR drop | 3% per rail | 0.26% | 0.12% (power configuration) |
-| Clock slew | 150 ps | 94.6 ps | 106.0 ps |
+| Power, typical, bench workload | at most 45.0 mW for B0 | 53.0 mW | 34.9 mW (power configuration, see below) |
+| Core clock, slow corner | 7.8125 ns | +0.057 ns setup | +0.010 ns setup |
+| Hold, every corner | met | +0.040 ns | +0.089 ns |
+| Static IR drop | 3% per rail | 0.26% | 0.09% (power configuration) |
+| Clock slew | 150 ps | 94.6 ps | 90.9 ps |
 | Throughput | 1.0 and 1.0 a cycle | 1.0 and 1.0 | 1.0 and 1.0 under the A1 rules |
 | Outline, pins, pin order | A0's | frozen | frozen check passes |
-| Instances | about 105,000 | 113,051 placed | 114,005 placed, 85,046 synthesized |
-| Coverage, mutants | the locked bars | 98.9%, 98.2%; 29 of 30, 20 of 20 | 98.9%, 98.2%; 93.3%, 100% |
-| Spares | about 2%, 200 um reach | 2.06%, 134.8 um | 2.06%, 137.7 um |
-| Clock network power (own aim 14 mW) | none | 20.9 mW | 10.8 mW |
-| Spread of clk's registers at slow (own aim 0.25 ns) | none | 0.379 ns | 0.484 ns (missed) |
+| Instances | about 105,000 | 113,051 placed | 111,867 placed, 85,309 synthesized |
+| Coverage, mutants | the locked bars | 98.9%, 98.2%; 29 of 30, 20 of 20 | 98.9%, 98.2%; 27 of 30, 20 of 20 |
+| Spares | about 2%, 200 um reach | 2.06%, 134.8 um | 2.08%, 134.5 um |
+| Clock network power (own aim 14 mW) | none | 20.9 mW | 10.2 mW |
+| Spread of clk's registers at slow (own aim 0.25 ns) | none | 0.379 ns | 0.501 ns (missed) |
 
-Power splits as clock tree 21.0 to 10.3 mW and registers 20.8 to 13.4 mW from the baseline (53.7 mW) to B0; the spines alone gave 45.1 mW (run r17). `iowa_mqm_b0` ends in SIGNOFF FAIL with 26 checks passed (run r18), and four items are open in `signoff/pending`:
-- power, ir and goals: the locked B0 limits name the workload run `test=workload`, but B0's bench repeats A1's runs with `+a1` (the locked testbench needs it for A1's function), so the run is named `test=workload,a1` and the checks stop on the name. `signoff/iowa_mqm_b0_power.toml` runs the same checks on the same files with the run's plusargs, and its figures are the ones above. B0 is therefore not signed off on power by its own configuration, although its power is 35.3 mW.
-- crossings: the gates that open in reset take the core reset after the test-mode mux into their enables, and sign-off finds the raw `rst_n` reaching the gates. The term is to come from the reset synchronizer's last stage; not done yet.
+Power splits as clock tree 21.0 to 9.7 mW and registers 20.8 to 13.5 mW from the baseline (53.7 mW) to B0; the spines alone gave 45.1 mW (run r17). Sign-off's checks on that layout ran in four groups with their own output folders (run r19): every group passes but power, ir and goals of the main configuration; antenna, DRC and LVS were not run on it (they passed on r18's layout). The crossings item of r18 is closed. The open items are in `signoff/pending`:
+- power, ir and goals: the locked B0 limits name the workload run `test=workload`, which is neither a run's name nor plusargs of B0's bench. B0's bench repeats A1's runs with `+a1` (the locked testbench needs it for A1's function), so its workload run is named `test=workload,a1`, and sign-off stops on the name. `signoff/iowa_mqm_b0_power.toml` runs the same checks on the same files with that run's plusargs, and its figures are the ones above. B0 is therefore not signed off on power by its own configuration, although its power is 34.9 mW. The locked limit is taken to misstate B0's run, and it cannot be mended here.
 
-B0's hand-off views of run r18's layout pass `make check-views`, and the integration notes give its mean register arrival against A0's: within 0.003 ns for clk and 0.014 ns for axi_clk at every corner. Also open for B0: DRC with the kit's extra rules, `make signoff` as one command with all three levels, and `make release` on B0. Its equivalence with A1's patched RTL and of its routed netlist with its RTL are proved for the design with the registers free, not register by register (finding B4 asks for the latter; a paired run finds 381 registers without a partner). The clock spread aim of 0.25 ns is missed (0.484 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files (checked on commit 6ad3371).
+B0's hand-off views of run r19's layout pass `make check-views`, and the integration notes give its mean register arrival against A0's: clk 0.057 ns earlier at slow, 0.014 ns at typical and 0.003 ns later at fast; axi_clk 0.009 to 0.014 ns earlier. B0's synthesis is proved equal to A1's patched RTL, and its routed netlist to its own sources, for the design with the registers free; register by register (finding B4) the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it (see the review record). The clock spread aim of 0.25 ns is missed (0.501 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files (run r19). Not run for B0: DRC with the kit's extra rules (`make drc-full`).
+
+Weaknesses found on B0 and listed, since the testbench is locked for this revision: sign-off's mutants leave three survivors in B0's draw (27 of 30 against the bar of 26): the allocator's `list_busy` without its reset (as on A0), `test_mode` inverted in the axi_clk synchronizer's `sync_reset_n`, which the bench cannot reach since it never raises `test_mode`, and `ar_move` stuck at 1 as the load condition of `ad_bytes_base`, not analysed. B0's setup slack at sign-off is +0.010 ns, on an enable of a per-queue gate that the flow read 0.023 ns kinder.
 
 ## Release 1.0.1
 
