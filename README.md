@@ -10,16 +10,16 @@ The specification is in `doc/`: `interface.rst` (ports, protocols and registers)
 
 ## Revision B0 (release 1.1 in progress)
 
-B0 is built from commit 8c45318 (run r19; later commits change no B0 source or setting). Its figures below come from a build of that commit in the working tree, whose final DEF has the same checksum as the B0 layout that `make signoff` built from a clean checkout of the same commit. It keeps A0's outline, pin shapes and pin order (sign-off's frozen check passes against A0's final DEF) and adds two changes, each measured against a baseline of A1's sources laid out with A0's flow (run r16): a clock spine up each macro channel in place of the tree builder's single-register leaves, and 62 clock gates over the free-running registers that have a load enable in A1's RTL. The SRAM capture registers stay free. The gates that open in reset take each reset synchronizer's last stage, so that no path runs from a reset pin into an enable. The specification's section "Revision B0" gives the plan with each change's estimate and measured gain, and `runs/r16_b0_baseline.rst`, `runs/r18_b0.rst` and `runs/r19_b0.rst` the runs.
+B0 is built from commit 8c45318 (run r19; later commits change no source or setting of any level). `make signoff` on a clean checkout of commit 47b00ef (run r20) rebuilt it with the same final DEF checksum and signed off A0, A1 and B0 in one command; the figures below are sign-off's from r20 unless another run is named. It keeps A0's outline, pin shapes and pin order (sign-off's frozen check passes against A0's final DEF) and adds two changes, each measured against a baseline of A1's sources laid out with A0's flow (run r16): a clock spine up each macro channel in place of the tree builder's single-register leaves, and 62 clock gates over the free-running registers that have a load enable in A1's RTL. The SRAM capture registers stay free. The gates that open in reset take each reset synchronizer's last stage, so that no path runs from a reset pin into an enable. The specification's section "Revision B0" gives the plan with each change's estimate and measured gain, and `runs/r16_b0_baseline.rst`, `runs/r18_b0.rst` and `runs/r19_b0.rst` the runs.
 
 ![Floorplan of B0: macros by name, channels, standard cells by RTL unit, spare clusters and pin groups (make pictures, final DEF of run r19's layout)](runs/b0_floorplan.png)
 
-| Target | Specification | A0 (r13, r14) | B0 (r19) |
+| Target | Specification | A0 (r13, r14) | B0 (r20, r19) |
 |---|---|---|---|
 | Power, typical, bench workload | at most 45.0 mW for B0 | 53.0 mW | 34.9 mW (power configuration, see below) |
 | Core clock, slow corner | 7.8125 ns | +0.057 ns setup | +0.010 ns setup |
 | Hold, every corner | met | +0.040 ns | +0.089 ns |
-| Static IR drop | 3% per rail | 0.26% | 0.09% (power configuration) |
+| Static IR drop | 3% per rail | 0.26% | 0.09% (power configuration, r19) |
 | Clock slew | 150 ps | 94.6 ps | 90.9 ps |
 | Throughput | 1.0 and 1.0 a cycle | 1.0 and 1.0 | 1.0 and 1.0 under the A1 rules |
 | Outline, pins, pin order | A0's | frozen | frozen check passes |
@@ -29,10 +29,12 @@ B0 is built from commit 8c45318 (run r19; later commits change no B0 source or s
 | Clock network power (own aim 14 mW) | none | 20.9 mW | 10.2 mW |
 | Spread of clk's registers at slow (own aim 0.25 ns) | none | 0.379 ns | 0.501 ns (missed) |
 
-Power splits as clock tree 21.0 to 9.7 mW and registers 20.8 to 13.5 mW from the baseline (53.7 mW) to B0; the spines alone gave 45.1 mW (run r17). Sign-off's checks on that layout ran in four groups with their own output folders (run r19): every group passes but power, ir and goals of the main configuration; antenna, DRC and LVS were not run on it (they passed on r18's layout). The crossings item of r18 is closed. The open items are in `signoff/pending`:
+Power splits as clock tree 21.0 to 9.7 mW and registers 20.8 to 13.5 mW from the baseline (53.7 mW) to B0; the spines alone gave 45.1 mW (run r17). `iowa_mqm_b0` ends in SIGNOFF OPEN with 26 checks passed and none failed (run r20, `--record`): DRC, LVS, antenna, crossings, frozen, slack, electrical, rtl, equivalence, gate simulation, coverage and mutants among them. The crossings item of r18 is closed. The three open items are in `signoff/pending`:
 - power, ir and goals: the locked B0 limits name the workload run `test=workload`, which is neither a run's name nor plusargs of B0's bench. B0's bench repeats A1's runs with `+a1` (the locked testbench needs it for A1's function), so its workload run is named `test=workload,a1`, and sign-off stops on the name. `signoff/iowa_mqm_b0_power.toml` runs the same checks on the same files with that run's plusargs, and its figures are the ones above. B0 is therefore not signed off on power by its own configuration, although its power is 34.9 mW. The locked limit is taken to misstate B0's run, and it cannot be mended here.
 
-B0's hand-off views of run r19's layout pass `make check-views`, and the integration notes give its mean register arrival against A0's: clk 0.057 ns earlier at slow, 0.014 ns at typical and 0.003 ns later at fast; axi_clk 0.009 to 0.014 ns earlier. B0's synthesis is proved equal to A1's patched RTL, and its routed netlist to its own sources, for the design with the registers free; register by register (finding B4) the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it (see the review record). The clock spread aim of 0.25 ns is missed (0.501 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files (run r19). Not run for B0: DRC with the kit's extra rules (`make drc-full`).
+B0's hand-off views pass `make check-views` (runs r19 and r20), and the integration notes give its mean register arrival against A0's: clk 0.057 ns earlier at slow, 0.014 ns at typical and 0.003 ns later at fast; axi_clk 0.009 to 0.014 ns earlier. B0's synthesis is proved equal to A1's patched RTL, and its routed netlist to its own sources, for the design with the registers free; register by register (finding B4) the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it (see the review record). The clock spread aim of 0.25 ns is missed (0.501 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files, and in r20 sign off as in r13 (A0 SIGNOFF PASS with 28 checks, A1 with 29). Not run for B0: DRC with the kit's extra rules (`make drc-full`).
+
+Release 1.1 is not made. B0's release bar cannot pass while the locked limits name a workload run that B0's bench does not have, and `make release` was not run on r20's builds: the release bars of A0 and A1 last ran for release 1.0.1 on the same layouts (run r15).
 
 Weaknesses found on B0 and listed, since the testbench is locked for this revision: sign-off's mutants leave three survivors in B0's draw (27 of 30 against the bar of 26): the allocator's `list_busy` without its reset (as on A0), `test_mode` inverted in the axi_clk synchronizer's `sync_reset_n`, which the bench cannot reach since it never raises `test_mode`, and `ar_move` stuck at 1 as the load condition of `ad_bytes_base`, not analysed. B0's setup slack at sign-off is +0.010 ns, on an enable of a per-queue gate that the flow read 0.023 ns kinder.
 
@@ -103,7 +105,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 | `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check; then the same for B0 in a folder of its own, with B0's synthesis proved against A1's RTL (2,424 s on 8 threads for commit 6ad3371, on a clean clone with an empty HOME) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
 | `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, a standalone SDC for each mode and corner, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
-| `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1 |
+| `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1, `make b0-drc-full` for B0 (not yet run) |
 | `make pictures` | the floorplan and routing pictures of a final DEF |
 | `make power-split`, `clock-branches` | the power split and clock branches of a routed layout (`POWER_DIR` a sign-off run's power folder) |
 | `make a1-rtl`, `sim-a1`, `bench-a1` | the A1 patches in `eco/` applied to a copy of the sources, and its bench runs |
@@ -114,7 +116,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 | `make xcheck` | the four-state check that no control output is unknown after reset |
 | `make b0-final`, `b0-scan`, `b0-clock-tree`, ... | any rule on revision B0 in its own build folder (`b0base-` for the baseline); `make b0-equiv-a1` proves B0's synthesis against A1's patched RTL, `make equiv-words` a netlist against a synthesis of its sources |
 | `make path-skew` | the 100 worst setup paths at slow with their clock skew |
-| `make signoff` | A0, A1 and B0 from a clean build (B0 added for release 1.1 and not yet run as one command): GDS, views, A1's scripts, the project's own checks and one whole sign-off run of each, outside CI (`SIGNOFF_FLAGS=--record` to record); 1 h 44 min (run r13, commit 4234422) to 2 h 59 min (commit 718f901 on another machine of the same kind) on 8 threads, with the same verdicts and figures; the views and their check now also time each final netlist flat, which neither run included (`make views` took 818 s for each revision here, both side by side) |
+| `make signoff` | A0, A1 and B0 from a clean build: GDS, views, A1's scripts, the project's own checks, one whole sign-off run of each and B0's power configuration, outside CI (`SIGNOFF_FLAGS=--record` to record); 2 h 27 min on 8 threads for all three (run r20, commit 47b00ef; A0 and A1 SIGNOFF PASS, B0 SIGNOFF OPEN on its listed items), needing about 30 GB of free disk |
 | `make release` | sign-off's release bars on A0, A1 and B0, on the builds that `make signoff` left; B0's fails while its items in `signoff/pending` are open |
 
 CI runs `.ci/run`, which calls `make check`.
