@@ -102,7 +102,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check; then the same for B0 in a folder of its own, with B0's synthesis proved against A1's RTL (2,424 s on 8 threads for commit 6ad3371, on a clean clone with an empty HOME) |
+| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check; then the same for B0 in a folder of its own, with B0's synthesis proved against A1's RTL (2,350 s on 8 threads for commit cd13ebf, on a clean clone with an empty HOME) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
 | `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, a standalone SDC for each mode and corner, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
 | `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1, `make b0-drc-full` for B0 (not yet run) |
