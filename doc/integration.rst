@@ -76,6 +76,8 @@ Both resets are active low and asynchronous. Each enters a two-stage synchronize
 
 ``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds its ready outputs low while either reset is asserted. A transfer may be offered in the first cycle after its ready rises. With ``test_mode`` at 1 each reset comes straight from its pin, and the tester drives it in step with the shift clock.
 
+In a two-state simulation that gives the block random start values, drive ``rst_n`` high for at least three ``clk`` edges before its first assertion. Otherwise the synchronized core reset may start low and never fall. An event-driven simulator clears a flop only at an edge of its clear or at its own clock edge. It therefore never clears the queue counts, bytes and profile numbers behind the per-queue clock gates, which stay closed in reset. A flop's clear in silicon acts on its level, so this concerns simulation only. It applies to A0, A1 and B0. In run r21 the depth run of the bench started from random values in the design alone, in the simulator's two-state trial, with seeds 1 to 9. It failed on A1's and B0's RTL from seeds 4 and 9 and passed from the rest. A scratch copy of the bench that holds ``rst_n`` high for the first three edges passed from seeds 4 and 9 on both. The bench itself starts with the pins low, from zeros.
+
 Port budgets
 ------------
 

@@ -8,7 +8,7 @@ The signal routing of the same layout is in [runs/a0_routing.png](runs/a0_routin
 
 The specification is in `doc/`: `interface.rst` (ports, protocols and registers), `plan.rst` (clocks, resets, pipelines, hazards, budgets, floorplan, revision B0), `model.rst` (the protocol models), `design_review.rst` (findings R1 to R23 and B1 to B4) and `integration.rst` (notes for the chip team). Revision A1 is kept as patches and scripts in `eco/`, and B0's own changes as a patch in `b0/` on top of A1's and as layout settings in `flow/b0/`.
 
-## Revision B0 (release 1.1 in progress)
+## Revision B0 (release 1.1 not made)
 
 B0 is built from commit 8c45318 (run r19; later commits change no source or setting of any level). `make signoff` on a clean checkout of commit 47b00ef (run r20) rebuilt it with the same final DEF checksum and signed off A0, A1 and B0 in one command; the figures below are sign-off's from r20 unless another run is named. It keeps A0's outline, pin shapes and pin order (sign-off's frozen check passes against A0's final DEF) and adds two changes, each measured against a baseline of A1's sources laid out with A0's flow (run r16): a clock spine up each macro channel in place of the tree builder's single-register leaves, and 62 clock gates over the free-running registers that have a load enable in A1's RTL. The SRAM capture registers stay free. The gates that open in reset take each reset synchronizer's last stage, so that no path runs from a reset pin into an enable. The specification's section "Revision B0" gives the plan with each change's estimate and measured gain, and `runs/r16_b0_baseline.rst`, `runs/r18_b0.rst` and `runs/r19_b0.rst` the runs.
 
@@ -34,9 +34,15 @@ Power splits as clock tree 21.0 to 9.7 mW and registers 20.8 to 13.5 mW from the
 
 B0's hand-off views pass `make check-views` (runs r19 and r20), and the integration notes give its mean register arrival against A0's: clk 0.057 ns earlier at slow, 0.014 ns at typical and 0.003 ns later at fast; axi_clk 0.009 to 0.014 ns earlier. B0's synthesis is proved equal to A1's patched RTL, and its routed netlist to its own sources, for the design with the registers free; register by register (finding B4) the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it (see the review record). The clock spread aim of 0.25 ns is missed (0.501 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files, and in r20 sign off as in r13 (A0 SIGNOFF PASS with 28 checks, A1 with 29). Not run for B0: DRC with the kit's extra rules (`make drc-full`).
 
-Release 1.1 is not made. B0's release bar cannot pass while the locked limits name a workload run that B0's bench does not have, and `make release` was not run on r20's builds: the release bars of A0 and A1 last ran for release 1.0.1 on the same layouts (run r15).
+Release 1.1 is not made. `make release` ran on r20's builds (run r21, 5,720 s). A0 ended in SIGNOFF PASS with 29 checks and A1 with 30, with r20's figures. B0 ended in SIGNOFF FAIL with 27 checks passed. Its only failures are the power, IR-drop and power-goal items of `signoff/pending`, since a release bar accepts no open item. B0's release bar cannot pass while the locked limits name a workload run that B0's bench does not have. The lock check was not applicable in the clone that ran the bars; `signoff lock` in the project's checkout gives LOCK PASS (8 locked files, none changed).
 
-Weaknesses found on B0 and listed, since the testbench is locked for this revision: sign-off's mutants leave three survivors in B0's draw (27 of 30 against the bar of 26): the allocator's `list_busy` without its reset (as on A0), `test_mode` inverted in the axi_clk synchronizer's `sync_reset_n`, which the bench cannot reach since it never raises `test_mode`, and `ar_move` stuck at 1 as the load condition of `ad_bytes_base`, not analysed. B0's setup slack at sign-off is +0.010 ns, on an enable of a per-queue gate that the flow read 0.023 ns kinder.
+Weaknesses found on B0 and listed, since the testbench is locked for this revision:
+- Sign-off's mutants leave three survivors in B0's draw (27 of 30 against the bar of 26, runs r20 and r21). No test was added for them, and none of the reasons below was checked by a proof.
+  - The allocator's `list_busy` without its reset, as on A0. The bench's comment gives the reason: the register loads `popped_here` at every edge, and the clock runs through any legal reset.
+  - `test_mode` inverted in the reset synchronizer's `sync_reset_n`. In functional operation this keeps B0's new gates closed in reset. From the RTL: a gated register is still cleared whenever the synchronized reset falls as an event. Sign-off's mutant runs start from all ones, so the synchronizer starts high and falls in every run.
+  - `ar_move` stuck at 1 as the load condition of `ad_bytes_base`. From the RTL: the change shows only while a copy is held in AD and AR holds a copy of another queue whose stored byte count differs. No run was looked at for such a case.
+- From random start values, the RTL of A1 and B0 fails where the synchronized core reset starts low. This is a simulator effect: it never clears the per-queue registers behind their closed gates. The simulator's two-state trial of the depth run failed from seeds 4 and 9 of 1 to 9 on both RTLs (run r21). It passed from both seeds once `rst_n` was high for the first three edges. The integration notes (Resets) give the rule for a chip's simulation. A0 has the same gates.
+- B0's setup slack at sign-off is +0.010 ns, on an enable of a per-queue gate that the flow read 0.023 ns kinder.
 
 ## Release 1.0.1
 
