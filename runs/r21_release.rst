@@ -39,7 +39,21 @@ The clone has no locked copies beside it, so the lock check was not applicable t
 B0's DRC with the kit's extra rules
 -----------------------------------
 
-``make b0-drc-full`` was first started beside the release bars, with a raised out-of-memory score. After 1,242 s the kernel ended its DRC process (7.2 GB resident, with nearly all of the machine's 47 GB in use). The release run went on. The rule then ran again alone, with 8 threads; its result follows.
+``make b0-drc-full`` was first started beside the release bars, with a raised out-of-memory score. After 1,242 s the kernel ended its DRC process (7.2 GB resident, with nearly all of the machine's 47 GB in use). The release run went on. The rule then ran again alone, with 8 threads, and passed:
+
+=========  ===================  ===========  =========  ========  =======
+Revision   GDS (whole file)     Rules run    Markers    Time      Threads
+=========  ===================  ===========  =========  ========  =======
+B0         ``60160f95…``        862          0          4,036 s   8
+=========  ===================  ===========  =========  ========  =======
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4032 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The run ends in SIGNOFF PARTIAL, as ``--only drc`` does, with the drc check passing. No shape of the database is missing from the GDS, no cell differs, and no marker appears among the 862 rules. The GDS is B0's final GDS of run r20, the file that the release bar above read. Density was not checked.
 
 Random start values in the RTL
 ------------------------------

@@ -32,7 +32,7 @@ B0 is built from commit 8c45318 (run r19; later commits change no source or sett
 Power splits as clock tree 21.0 to 9.7 mW and registers 20.8 to 13.5 mW from the baseline (53.7 mW) to B0; the spines alone gave 45.1 mW (run r17). `iowa_mqm_b0` ends in SIGNOFF OPEN with 26 checks passed and none failed (run r20, `--record`): DRC, LVS, antenna, crossings, frozen, slack, electrical, rtl, equivalence, gate simulation, coverage and mutants among them. The crossings item of r18 is closed. The three open items are in `signoff/pending`:
 - power, ir and goals: the locked B0 limits name the workload run `test=workload`, which is neither a run's name nor plusargs of B0's bench. B0's bench repeats A1's runs with `+a1` (the locked testbench needs it for A1's function), so its workload run is named `test=workload,a1`, and sign-off stops on the name. `signoff/iowa_mqm_b0_power.toml` runs the same checks on the same files with that run's plusargs, and its figures are the ones above. B0 is therefore not signed off on power by its own configuration, although its power is 34.9 mW. The locked limit is taken to misstate B0's run, and it cannot be mended here.
 
-B0's hand-off views pass `make check-views` (runs r19 and r20), and the integration notes give its mean register arrival against A0's: clk 0.057 ns earlier at slow, 0.014 ns at typical and 0.003 ns later at fast; axi_clk 0.009 to 0.014 ns earlier. B0's synthesis is proved equal to A1's patched RTL, and its routed netlist to its own sources, for the design with the registers free; register by register (finding B4) the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it (see the review record). The clock spread aim of 0.25 ns is missed (0.501 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files, and in r20 sign off as in r13 (A0 SIGNOFF PASS with 28 checks, A1 with 29). Not run for B0: DRC with the kit's extra rules (`make drc-full`).
+B0's hand-off views pass `make check-views` (runs r19 and r20), and the integration notes give its mean register arrival against A0's: clk 0.057 ns earlier at slow, 0.014 ns at typical and 0.003 ns later at fast; axi_clk 0.009 to 0.014 ns earlier. B0's synthesis is proved equal to A1's patched RTL, and its routed netlist to its own sources, for the design with the registers free; register by register (finding B4) the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it (see the review record). The clock spread aim of 0.25 ns is missed (0.501 ns), with the gated registers' late end and early free logic registers at its ends. A0 and A1 still build with run r13's DEF checksums after B0's changes to the shared flow files, and in r20 sign off as in r13 (A0 SIGNOFF PASS with 28 checks, A1 with 29). Sign-off's DRC with the kit's extra rules passes on B0's GDS as well, with no marker among 862 rules (`make b0-drc-full`, run r21).
 
 Release 1.1 is not made. `make release` ran on r20's builds (run r21, 5,720 s). A0 ended in SIGNOFF PASS with 29 checks and A1 with 30, with r20's figures. B0 ended in SIGNOFF FAIL with 27 checks passed. Its only failures are the power, IR-drop and power-goal items of `signoff/pending`, since a release bar accepts no open item. B0's release bar cannot pass while the locked limits name a workload run that B0's bench does not have. The lock check was not applicable in the clone that ran the bars; `signoff lock` in the project's checkout gives LOCK PASS (8 locked files, none changed).
 
@@ -96,7 +96,7 @@ The project's own checks (run r13 unless named):
 | slack of the paths that A1 lengthens | `make a1-reserve` | 0.928 and 0.974 ns, pass |
 | hand-off views against the layout and the budgets: LEF size and pins against the DEF, pin order, both netlists, the Liberty ports of each corner, the plan's budgets against the constraints, the slow model's port arcs within their budgets, every connected net in each SPEF with its corner's factor, the GDS top cell; each standalone SDC timed against the project's constraints, every model arc against flat timing, the clock tree paths against the mean arrival | `make check-views` | A0 and A1 pass (run r15): least input margin 0.610 and 0.611 ns, least output margin 1.198 and 1.197 ns; every port's slack equal with either constraints; model within -0.01 to +5.75 ps of flat timing, inside the derived bounds |
 | power split and clock spread by branch | `make power-split clock-branches` | sums equal to sign-off's power figures (run r14) |
-| sign-off's DRC with the kit's extra rules | `make drc-full` | A0 and A1 pass with no marker, 862 rules each (run r15) |
+| sign-off's DRC with the kit's extra rules | `make drc-full` | A0 and A1 pass with no marker, 862 rules each (run r15); B0 too (`make b0-drc-full`, run r21) |
 | A1 GDS against A0 | `make a1-xor` | no change outside Metal1 to TopMetal2 |
 | whole-design slack after each A1 script | `make a1-layout` | +0.041 ns setup, +0.044 ns hold in the flow |
 
@@ -108,10 +108,10 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check; then the same for B0 in a folder of its own, with B0's synthesis proved against A1's RTL (2,350 s on 8 threads for commit cd13ebf, on a clean clone with an empty HOME) |
+| `make check` | the test command that CI runs: bench, mutants and coverage, the flow from a clean build through routing and the routed repair, stage gates, early sign-off, floorplan check, equivalence of the routed netlist, scan shift, clock-tree and spare checks, and both A1 scripts on that layout with the GDS XOR and the A1 equivalence check; then the same for B0 in a folder of its own, with B0's synthesis proved against A1's RTL (2,081 s on 8 threads for commit 8f1e5a3, on a clean clone with an empty HOME, beside B0's DRC run) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stage by stage; a stage reruns only when its inputs' content changes |
 | `make views`, `make check-views` | hand-off views (GDS, LEF, Liberty by corner, netlist with and without supplies, SPEF by corner, a standalone SDC for each mode and corner, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
-| `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1, `make b0-drc-full` for B0 (not yet run) |
+| `make drc-full` | sign-off's DRC with the kit's extra rules on a final GDS, outside CI (1 h 3 min for A0 and 1 h 22 min for A1 with 6 threads, run r15); `REVISION_DIR=build/iowa_mqm_a1 REVISION_CONFIG=signoff/iowa_mqm_a1.toml` for A1, `make b0-drc-full` for B0 (1 h 7 min with 8 threads, run r21) |
 | `make pictures` | the floorplan and routing pictures of a final DEF |
 | `make power-split`, `clock-branches` | the power split and clock branches of a routed layout (`POWER_DIR` a sign-off run's power folder) |
 | `make a1-rtl`, `sim-a1`, `bench-a1` | the A1 patches in `eco/` applied to a copy of the sources, and its bench runs |
