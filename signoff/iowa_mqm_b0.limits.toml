@@ -3,10 +3,11 @@
 
 include = "signoff/iowa_mqm.limits.toml"
 
-# power at the typical corner on the bench's workload run, at the signed-off
-# period: at most 45 mW, 15% below A0's 53.0 mW
+# power at the typical corner on the bench's workload run under A1's rules
+# (plusargs +test=workload +a1), at the signed-off period: at most 45 mW,
+# 15% below A0's 53.0 mW
 [power]
-workload = "test=workload"
+workload = "+test=workload +a1"
 
 [[goal]]
 figure = "power_mw"
