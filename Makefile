@@ -229,8 +229,7 @@ a1-reserve:
 # full sign-off of A0, A1 and B0 from a clean build, outside CI, one whole
 # sign-off run after the other; SIGNOFF_FLAGS takes --record, and the release
 # bars run on their own (make release), since a release compares its figures
-# with the record. B0's power under its bench's workload run comes from its
-# power configuration, whose check runs alone.
+# with the record.
 SIGNOFF_FLAGS ?=
 A1_BUILD_DIR = build/$(DESIGN_TOP)_a1
 
@@ -263,7 +262,6 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
 	signoff run $(A1_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(A1_BUILD_DIR)/signoff || status=1; \
 	signoff run $(B0_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B0_DIR)/signoff || status=1; \
-	signoff run $(B0_POWER_SIGNOFF) -j $(THREADS) --only power --out $(B0_DIR)/signoff_power || status=1; \
 	exit $$status
 
 # release bars on the builds that make signoff left, one level after the other

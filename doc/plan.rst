@@ -887,7 +887,7 @@ Sign-off's setup slack at slow is +0.057 ns on A0, and on B0 +0.054 ns in r18 an
 Sign-off of B0
 ~~~~~~~~~~~~~~
 
-``signoff/iowa_mqm_b0.toml`` includes the locked B0 limits, which name the workload run ``test=workload``. B0's bench repeats A1's runs, each with ``+a1`` (the reference model's A1 rules), so its workload run is named ``test=workload,a1``. Without ``+a1`` the workload run fails on A1's function (561 errors, events one cycle earlier than A0's rules allow), and the testbench is locked. The power and IR-drop checks of the main configuration therefore stop on the run's name. ``signoff/iowa_mqm_b0_power.toml`` runs those two checks on the same files with the run's plusargs, and gives B0's power and drop. The three items stand in ``signoff/pending``.
+``signoff/iowa_mqm_b0.toml`` includes the locked B0 limits, which name the workload run by its plusargs, ``+test=workload +a1``. B0's bench repeats A1's runs, each with ``+a1`` (the reference model's A1 rules); without ``+a1`` the workload run fails on A1's function (561 errors, events one cycle earlier than A0's rules allow). Power, IR drop and the power goal of B0 come from this configuration. Until release 1.1 the limits named the run ``test=workload``, which is not a run of B0's bench, and a separate power configuration ran those checks with the run's plusargs (runs r16 to r21).
 
 The gates that open in reset first took the core reset, after the test-mode mux, into their enables. Synthesis then built that reset net with the raw ``rst_n`` beside the mux (``rst_n`` and the synchronizer's last stage into one AND term, which case analysis on ``test_mode`` cannot remove), and sign-off's crossings check found the pin reaching 6,787 gate and register pins in r18. Since commit 8c45318 (``b0/b0_reset_sync_gates.patch``) the gates take ``sync_reset_n`` from each reset synchronizer instead: its last stage in functional operation, and high in test mode, where the tester's reset clears the registers directly and each gate keeps its own enable. The reset pin then reaches only the synchronizer's first stage and the test mux, and the crossings check passes (r19). The equivalence with A1's RTL holds with ``test_mode`` free; a first version that took the last stage alone differed from A1 in test mode, where a gate stayed open after the pin's release.
 

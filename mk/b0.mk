@@ -11,7 +11,6 @@ B0_SRC = $(B0_DIR)/src
 B0_DESIGN_JSON = build/iowa_mqm_b0/design.json
 B0_PATCHES = $(sort $(wildcard b0/*.patch))
 B0_SIGNOFF = signoff/$(DESIGN_TOP)_b0.toml
-B0_POWER_SIGNOFF = signoff/$(DESIGN_TOP)_b0_power.toml
 B0_FLOW = $(filter-out flow/b0/baseline.tcl,$(sort $(wildcard flow/b0/*)))
 B0_RTL_FILES = $(shell [ -f $(B0_DESIGN_JSON) ] && python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN_JSON)"))["files"]))')
 
