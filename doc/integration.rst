@@ -452,7 +452,7 @@ B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-
      - 0.9804
      - −0.0138
 
-``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` −0.060, −0.018 and −0.001 ns, ``axi_clk`` −0.026, −0.015 and −0.017 ns). By the views, B0 clocks its ``clk`` registers 0.057 ns earlier than A0 at slow: a chip that keeps A0's balance point gives B0's inputs that much less setup time and its outputs that much more. At fast, where hold is judged, the difference is 0.003 ns the other way. B0's views of run r19's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.501 ns at slow (A0 0.379 ns). B0 draws 34.9 mW at the typical corner on the workload run (A0 53.0 mW). B0 is not signed off on power by its own configuration (see the README). Sign-off's DRC with the kit's main rules and LVS pass on B0's final GDS (run r20). Its DRC with the kit's extra rules finds no marker among 862 rules (run r21). Density was not checked.
+``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` −0.060, −0.018 and −0.001 ns, ``axi_clk`` −0.026, −0.015 and −0.017 ns). By the views, B0 clocks its ``clk`` registers 0.057 ns earlier than A0 at slow: a chip that keeps A0's balance point gives B0's inputs that much less setup time and its outputs that much more. At fast, where hold is judged, the difference is 0.003 ns the other way. B0's views of run r19's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.501 ns at slow (A0 0.379 ns). B0 draws 34.867 mW at the typical corner on the workload run (A0 53.0 mW), by its own sign-off configuration (run r22). Sign-off's DRC with the kit's main rules and LVS pass on B0's final GDS (run r20). Its DRC with the kit's extra rules finds no marker among 862 rules (run r21). Density was not checked.
 
 Known limits
 ------------

@@ -54,6 +54,7 @@ iowa_mqm_b0,exceptions,6
 iowa_mqm_b0,hold_slack_ns,0.089089
 iowa_mqm_b0,max_delays_ns,7.8
 iowa_mqm_b0,period_ns,7.8125
+iowa_mqm_b0,power_mw,34.8667
 iowa_mqm_b0,setup_slack_ns,0.010238
 iowa_mqm_b0,synth_cells,85309
 iowa_mqm_b0,timed_endpoints,72862
