@@ -51,10 +51,10 @@ B0 beside A0
      - A0
      - B0
    * - Power, typical, workload run (target for B0: at most 45.0 mW)
-     - 53.0 mW (r13)
+     - 53.012 mW (r22)
      - 34.867 mW (r22)
    * - Clock network power (own aim 14 mW)
-     - 20.9 mW (r14)
+     - 20.9 mW (r14, r22)
      - 10.19 mW (r22)
    * - Spread of ``clk``'s registers at slow (own aim 0.25 ns)
      - 0.379 ns (r22)
@@ -66,7 +66,7 @@ B0 beside A0
      - +0.040 ns (r22)
      - +0.089 ns (r22)
    * - Static IR drop, worse rail (limit 3%)
-     - 0.26% (r13)
+     - 0.258% (r22)
      - 0.092% (r22)
    * - Clock slew (limit 150 ps)
      - 94.6 ps (r22)
@@ -94,12 +94,12 @@ The testbench and both A1 patches are locked for this release, so these stay lis
 
   - The allocator's ``list_busy`` without its reset, as on A0. The bench's comment gives the reason: the register loads ``popped_here`` at every edge, and the clock runs through any legal reset.
   - ``test_mode`` inverted in the reset synchronizer's ``sync_reset_n``. In functional operation this keeps B0's new gates closed in reset. From the RTL, a gated register is still cleared whenever the synchronized reset falls as an event. Sign-off's mutant runs start from all ones, so the synchronizer starts high and falls in every run.
-  - ``ar_move`` stuck at 1 as the load condition of ``ad_bytes_base``. This is a real difference. It shows only while a copy is held in AD and AR holds a copy of another queue whose stored byte count differs, and no run reaches that case.
+  - ``ar_move`` stuck at 1 as the load condition of ``ad_bytes_base``. By a reading of the RTL this is a real difference. It shows only while a copy is held in AD and AR holds a copy of another queue whose stored byte count differs. The mutant survives every run of the bench, so no run reaches that case with an effect at an output.
 
 - From random start values the RTL of A1 and B0 fails where the synchronized core reset starts low. In the simulator's two-state trial the depth run failed from seeds 4 and 9 of 1 to 9 on both (106,142 and 58,151 errors, run r21). An event-driven simulator never clears the per-queue registers behind their closed gates, although a clear in silicon acts on its level. The run passed from both seeds once ``rst_n`` was high for the first three edges. The integration notes (Resets) give the rule for a chip's simulation. A0 has the same gates.
 - Finding B4's register-by-register proof is open. The design-level proof covers every output and macro pin. Register by register the checker gives no answer, because a gate that opens in reset changes a register's data pin while the clear holds it.
 - B0's worst setup path is +0.010 ns at sign-off, on an enable of a per-queue gate, which the flow read 0.023 ns kinder (run r19), inside the routed repair's 0.03 ns margin.
-- The spread of ``clk``'s registers is 0.501 ns at slow against the own aim of 0.25 ns (run r19). The gated registers' late end and early free logic registers form its ends.
+- The spread of ``clk``'s registers is 0.501 ns at slow against the own aim of 0.25 ns (runs r19 and r22). The gated registers' late end and early free logic registers form its ends.
 
 Release 1.0.1
 -------------

@@ -2,7 +2,9 @@
 
 IOWA-MQM is the multicast replication and egress queue manager of a carrier Ethernet access switch with twelve 1GbE and four 10GbE ports. It takes one stored-packet descriptor a cycle, replicates multicast packets over a 1,024-entry group table, admits or drops each copy against eight threshold profiles, links admitted copies into its egress queues and answers each dequeue request in exactly five cycles. It is one flat block in IHP SG13G2 at 128 MHz with 18 SRAMs. **A0** is the base layout. **A1** is a metal-only respin of A0 with two changes made from spare cells (an event in the cycle of the tail write with a head bypass, and a sticky copy-count underflow flag). **B0** is A1's function laid out afresh, all layers, in A0's outline and pins, with a clock network and register gating planned for power.
 
-![B0's floorplan: macros by name, channels, cells by RTL unit, spare clusters and pin groups (make pictures, final DEF of run r19's layout)](runs/b0_floorplan.png)
+<img src="runs/b0_floorplan.png" width="560" alt="B0's floorplan: macros by name, channels, cells by RTL unit, spare clusters and pin groups">
+
+B0's floorplan (`make pictures`, final DEF of run r19's layout, kept in r22): macros by name, channels, cells by RTL unit, spare clusters and pin groups.
 
 ## Targets and results
 
@@ -33,7 +35,7 @@ All three levels are signed off by run r22: `make signoff THREADS=8 SIGNOFF_FLAG
 ## Open and known weaknesses
 
 - `signoff/pending` holds only the flow's own placement gate: placement alone reads -0.048 ns at slow before the clock-tree stage's repair; the routed layouts meet timing.
-- B0's mutants leave three survivors (27 of 30, bar 26): `list_busy` without its reset (as on A0), `test_mode` inverted in the reset synchronizer's `sync_reset_n`, and `ar_move` stuck at 1 as `ad_bytes_base`'s load condition. The last is a real difference that shows only while a copy is held in AD and AR holds another queue's copy with a different byte count; no run reaches that case. No test was added: the bench is locked for this release.
+- B0's mutants leave three survivors (27 of 30, bar 26): `list_busy` without its reset (as on A0), `test_mode` inverted in the reset synchronizer's `sync_reset_n`, and `ar_move` stuck at 1 as `ad_bytes_base`'s load condition. By a reading of the RTL (not proved) the last is a real difference that shows only while a copy is held in AD and AR holds another queue's copy with a different byte count; no run reaches that case with an effect at an output. No test was added: the bench is locked for this release.
 - From random start values the RTL of A1 and B0 fails the depth run where the synchronized core reset starts low (two-state seeds 4 and 9 of 1 to 9, run r21): the simulator never clears the per-queue registers behind their closed gates. The integration notes (Resets) give the rule for a chip's simulation.
 - Finding B4's register-by-register proof of B0 is open; the design-level proof covers every output and macro pin.
 - B0's worst setup path is +0.010 ns, on a per-queue gate enable that the flow reads 0.023 ns kinder (r19), inside the routed repair's 0.03 ns margin.
