@@ -9,7 +9,7 @@ Each release names its commit, the runs that signed it off and its tag in the pr
 Release 1.1: revision B0
 ------------------------
 
-Release 1.1 adds revision B0 beside A0 and A1 and changes neither of their layouts.
+Release 1.1 (tag v1.1, signed off by run r22 on commit 300f715) adds revision B0 beside A0 and A1 and changes neither of their layouts.
 
 What B0 is
 ~~~~~~~~~~
@@ -37,7 +37,7 @@ Run r22 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone o
 
 Every own check passed in the same command: the bench on A0 and A1, the four-state check on A0 and B0, scan on all three, clock-tree and spare checks on A0 and B0, the A1 reserve, the A1 GDS XOR, ``make check-views`` on all three, the floorplan check on A0 and B0, and the four equivalence proofs (A0 and A1 routed netlists with their RTL, B0's routed netlist with a synthesis of its sources, B0's synthesis with A1's patched RTL).
 
-The release bars (``make release``) have not yet run on that build at this commit.
+``make release THREADS=8`` then ran the release bars on that build in 6,182 s (run r22) and ended in SIGNOFF PASS with nothing open for all three: A0 with 29 checks, A1 with 30 and B0 with 30. ``signoff lock`` in the project's checkout gives LOCK PASS. Release 1.1 is the commit that brings these results to the README and these notes, tagged v1.1.
 
 The baseline layout, laid out again and measured with B0's main configuration, draws 53.694 mW, as in run r16, and passes its frozen check (run r22). B0 is 18.8 mW (35%) below it.
 

@@ -117,4 +117,21 @@ The baseline draws 53.694 mW (clock network 21.311 mW), as run r16 found, and B0
 Release bars
 ------------
 
-Not yet run at this commit.
+``make release THREADS=8`` then ran sign-off's release bars (``signoff run ... --release``) on the build that ``make signoff`` left, A0, A1 and B0 one after the other. It took 6,182 s (1 h 43 min) and ended with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS iowa_mqm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS iowa_mqm_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS iowa_mqm_b0: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+A release bar accepts no open item, so nothing is open on any level. Each level passes its record check against ``runs/signoff.csv`` as this run's ``--record`` wrote it (B0: 22 of 22 items). B0's lines in the release run:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1041 s
+   PASS  ir           2 of 2 items passed, 1357 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+
+The release runs read the kit's main DRC rules only, as sign-off does above 10,000 cells; the extra rules passed on all three GDS files in runs r15 and r21 (``make drc-full``). The lock check is not applicable in the clone. ``signoff lock`` in the project's checkout gives ``LOCK PASS`` (8 locked files, none missing or changed, no pending row off the locked list).

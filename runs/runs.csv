@@ -20,4 +20,4 @@ r18,c43fc4f,B0: A1 sources with B0's gating and spines,whole sign-off of B0 (SIG
 r19,8c45318,B0 with the gates' reset term from the synchronizers,sign-off of B0 in four groups (all pass but the workload run's name; antenna DRC LVS not run) and an interrupted make signoff,0.010,,0.089,,,1800413,111867,r19_b0.rst
 r20,47b00ef,A0 A1 and B0 from a clean checkout,make signoff: A0 and A1 SIGNOFF PASS; B0 SIGNOFF OPEN on the workload run's name,0.010,,0.089,,0,1800413,111867,r20_make_signoff.rst
 r21,494b479,A0 A1 and B0 on the build of r20,make release: A0 and A1 SIGNOFF PASS; B0 SIGNOFF FAIL on its three listed power items; B0 DRC with the extra rules,0.010,,0.089,,,1800413,111867,r21_release.rst
-r22,300f715,A0 A1 and B0 from a clean checkout,make signoff: A0 A1 and B0 SIGNOFF PASS with B0's power from its own configuration,0.010,,0.089,,0,1800413,111867,r22_release_1_1.rst
+r22,300f715,A0 A1 and B0 from a clean checkout,make signoff and make release: A0 A1 and B0 SIGNOFF PASS with B0's power from its own configuration,0.010,,0.089,,0,1800413,111867,r22_release_1_1.rst

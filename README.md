@@ -30,7 +30,7 @@ Figures are sign-off's, with the run that made each (records in `runs/`). Setup 
 
 ## Signed off
 
-All three levels are signed off by run r22: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit 300f715 built A0, A1 and B0 from an empty build folder, passed every own check (bench, four-state, scan, clock tree, spares, floorplan, A1 reserve, A1 GDS XOR, views and their check on all three, and the four equivalence proofs) and ended in SIGNOFF PASS for each. The final DEF checksums are run r13's for A0 (`344fd748…`) and A1 (`479a59c8…`) and run r19's for B0 (`b89a4bef…`). B0's power, IR drop and power goal come from its own configuration under the locked limits. `runs/signoff.csv` holds the three records. The release bars (`make release`) have not yet run on that build at this commit, so release 1.1 is not yet made.
+All three levels are signed off by run r22: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit 300f715 built A0, A1 and B0 from an empty build folder, passed every own check (bench, four-state, scan, clock tree, spares, floorplan, A1 reserve, A1 GDS XOR, views and their check on all three, and the four equivalence proofs) and ended in SIGNOFF PASS for each. The final DEF checksums are run r13's for A0 (`344fd748…`) and A1 (`479a59c8…`) and run r19's for B0 (`b89a4bef…`). B0's power, IR drop and power goal come from its own configuration under the locked limits. `runs/signoff.csv` holds the three records. `make release` then ran sign-off's release bars on that build (run r22, 6,182 s): SIGNOFF PASS with nothing open for A0 (29 checks), A1 (30) and B0 (30). This is release 1.1, tagged v1.1; `doc/release_notes.rst` gives releases 1.0 and 1.0.1 (tags v1.0 and v1.0.1) as well.
 
 ## Open and known weaknesses
 
@@ -57,7 +57,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 |---|---|
 | `make check` | the test command that CI runs (`.ci/run`): bench, mutants and coverage, the flow through routing and the routed repair, stage gates, early sign-off, floorplan, equivalence, scan, clock-tree and spare checks, both A1 scripts with the GDS XOR and A1's proof, then the same for B0 with its synthesis proved against A1's RTL (2,450 s on 8 threads for commit 300f715, on a clean clone with an empty HOME, beside `make signoff`) |
 | `make signoff` | A0, A1 and B0 from a clean build: GDS, views, A1's scripts, every own check and one whole sign-off of each (`SIGNOFF_FLAGS=--record` to record); 2 h 21 min on 8 threads (run r22, commit 300f715), needing about 30 GB of free disk |
-| `make release` | sign-off's release bars on the three builds that `make signoff` left |
+| `make release` | sign-off's release bars on the three builds that `make signoff` left; 1 h 43 min on 8 threads (run r22) |
 | `make synth` ... `make final` | the flow stage by stage (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`); a stage reruns only when its inputs' content changes |
 | `make views`, `check-views` | hand-off views (GDS, LEF, Liberty and SPEF by corner, netlists with and without supplies, SDC by mode and corner, pin order) and their check; `REVISION_DIR=build/iowa_mqm_a1` for A1 |
 | `make a1`, `a1-rtl`, `sim-a1`, `a1-reserve` | A1's scripts on the routed A0 layout with the XOR and proof, its patched sources and bench runs, the slack that A1's paths keep |
