@@ -30,7 +30,7 @@ Port             Dir  Description
 ``enq_data``     in   64-bit stored-packet descriptor, below
 ===============  ===  ==============================================================
 
-A descriptor is transferred in each cycle in which ``enq_valid`` and ``enq_ready`` are both high. ``enq_ready`` comes from a register. It is low while ``rst_n`` is asserted, until the copy-count memory has been cleared after reset (``STATUS.INIT_DONE``), while ``CONTROL.ENQ_ENABLE`` is 0, while the input buffer is full, and while the free FIFO could not take every handle that the pipelines may still deliver.
+A descriptor is transferred in each cycle in which ``enq_valid`` and ``enq_ready`` are both high. ``enq_valid`` may fall, and ``enq_data`` may change, in a cycle in which ``enq_ready`` is low. ``enq_ready`` comes from a register. It is low while ``rst_n`` is asserted, until the copy-count memory has been cleared after reset (``STATUS.INIT_DONE``), while ``CONTROL.ENQ_ENABLE`` is 0, while the input buffer is full, and while the free FIFO could not take every handle that the pipelines may still deliver.
 
 ===========  =======  ====================================================================
 Bits         Name     Meaning
@@ -88,7 +88,7 @@ Port              Dir  Description
 ``event_queue``   out  Q-bit queue number
 ================  ===  ==============================================================
 
-When a copy is written in cycle T into a queue that held no descriptor at the start of cycle T, ``event_valid`` is high for one cycle in cycle T+1 with that queue's number. There is no ready: at most one queue becomes non-empty per cycle.
+When a copy is written in cycle T into a queue that held no descriptor at the start of cycle T, ``event_valid`` is high for one cycle in cycle T+1 with that queue's number. A queue holds no descriptor at the start of cycle T when every copy written into it before T has been returned to a request taken in cycle T−2 or earlier. There is no ready: at most one queue becomes non-empty per cycle.
 
 Dequeue requests (``deq_req_``) and responses (``deq_rsp_``)
 ------------------------------------------------------------
@@ -106,7 +106,7 @@ Port                Dir  Description
 ``deq_rsp_data``    out  48-bit per-copy descriptor, zero when ``deq_rsp_empty`` is 1
 ==================  ===  ==============================================================
 
-A request is taken in each cycle R in which ``deq_req_valid`` and ``deq_req_ready`` are both high, and its response is presented in cycle R+5 exactly. Requests may be made in every cycle. A queue must not be named in two consecutive cycles, because its head is rewritten from the link memory only two cycles after a dequeue. A request for the queue that the request of the previous cycle named gets an empty response and leaves the queue unchanged. ``deq_req_ready`` comes from a register and is low while ``rst_n`` is asserted, until ``STATUS.INIT_DONE``, and while the free FIFO could not take every handle that the pipelines may still deliver. There is no ready on the response, because the scheduler asks only for what it can take.
+A request is taken in each cycle R in which ``deq_req_valid`` and ``deq_req_ready`` are both high, and its response is presented in cycle R+5 exactly. Requests may be made in every cycle. A queue must not be named in two consecutive cycles, because its head is rewritten from the link memory only two cycles after a dequeue. A request for the queue that the request taken in the previous cycle named gets an empty response and leaves the queue unchanged. ``deq_req_valid`` may fall, and ``deq_req_queue`` may change, in a cycle in which ``deq_req_ready`` is low. ``deq_req_ready`` comes from a register and is low while ``rst_n`` is asserted, until ``STATUS.INIT_DONE``, and while the free FIFO could not take every handle that the pipelines may still deliver. There is no ready on the response, because the scheduler asks only for what it can take.
 
 A request taken in cycle R returns the oldest copy of its queue that no earlier request has returned, among the copies that are visible to it. A copy written in cycle T is visible to the request if the queue held another descriptor at the start of cycle T and R is T or later, or if the queue was empty at the start of cycle T and R is T+1 or later. When no copy is visible, the response has ``deq_rsp_empty`` at 1. A request for queue ``NUM_QUEUES`` or above gets an empty response with ``deq_rsp_last`` at 1 and sets ``ERROR.BAD_REQUEST``.
 
@@ -123,7 +123,7 @@ Port              Dir  Description
 ``free_handle``   out  11-bit handle
 ================  ===  ==============================================================
 
-Every handle taken on ``enq_`` is returned exactly once: after the last of its admitted copies has been sent on ``deq_rsp_``, or after its walk has ended if no copy was admitted. The order of returns is free. A handle stays offered until it is taken. ``free_ready`` may be held low for any time. The block then stops taking descriptors and requests before its free FIFO (16 entries) could overflow, and loses nothing.
+Every handle taken on ``enq_`` is returned exactly once: after the last of its admitted copies has been sent on ``deq_rsp_``, or after its walk has ended if no copy was admitted. A handle can be offered from the cycle in which the response that carries its last admitted copy is presented. The order of returns is free. A handle stays offered until it is taken. ``free_ready`` may be held low for any time. The block then stops taking descriptors and requests before its free FIFO (16 entries) could overflow, and loses nothing.
 
 Register port (``s_axi_``)
 --------------------------
@@ -167,8 +167,8 @@ Every register is 32 bits wide. Bits not named read zero and ignore writes.
 Address                     Name            Type  Fields (reset value)
 ==========================  ==============  ====  ============================================================
 ``0x0000``                  ID              RO    [31:16] 0x494F, [15:0] NUM_QUEUES
-``0x0004``                  CONTROL         RW    [0] ENQ_ENABLE (0): 1 lets ``enq_ready`` rise
-``0x0008``                  STATUS          RO    [0] INIT_DONE (0): the copy-count memory has been cleared after reset; [27:16] FREE_SLOTS (2,048): descriptor slots not holding an admitted copy
+``0x0004``                  CONTROL         RW    [0] ENQ_ENABLE (0): 1 lets ``enq_ready`` rise; a write acts on ``enq_ready`` by the first cycle in which its write response is presented
+``0x0008``                  STATUS          RO    [0] INIT_DONE (0): the copy-count memory has been cleared after reset; [27:16] FREE_SLOTS (2,048): descriptor slots not holding an admitted copy; a copy's slot counts as held from the cycle in which the copy is written through the second cycle after the request that returns it
 ``0x000C``                  ERROR           W1C   [0] BAD_QUEUE (0): a unicast descriptor named a queue at or above NUM_QUEUES; [1] BAD_REQUEST (0): a request named a queue at or above NUM_QUEUES; [2] reserved, reads 0
 ``0x0010``                  ENQ_COUNT       RO    descriptors taken on ``enq_``
 ``0x0014``                  ADMIT_COUNT     RO    copies admitted
@@ -186,6 +186,8 @@ Address                     Name            Type  Fields (reset value)
 ==========================  ==============  ====  ============================================================
 
 ERROR bits are set by hardware and cleared by writing 1 to them. A bit set by hardware in the same cycle as a clearing write stays set. Bit 2 is reserved for a copy-count underflow flag and reads 0 in this revision. The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone.
+
+Counter and STATUS reads return the value at some cycle between the read's address handshake and its data. A counter counts an event no earlier than its cycle and no later than two cycles after it. The cycle of a copy, admitted or dropped, and of a discarded packet is the one in which it is, or would be, written.
 
 A group-table write takes effect for lookups made after it has reached the table. A packet taken on ``enq_`` between the write's address handshake and its response may see the old entry or the new one, never a mix. A packet taken after the response sees the new entry.
 

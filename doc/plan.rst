@@ -91,7 +91,7 @@ The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles 
 
 The set lengths keep three ``clk`` cycles and two ``axi_clk`` cycles in hand, so that one time covers both domains and any order of assertion and release. A synchronized reset asserts two or three edges after its pin falls and releases two or three edges after it rises. A transfer may be offered in the first cycle after the corresponding ready rises.
 
-In scan shift mode (``test_mode`` at 1) each reset is taken from its pin instead of its synchronizer, so that the tester controls it. In functional mode the reset pins reach only the first synchronizer stage. That path is the one timing exception of the functional mode and is not timed, because the pins are asynchronous to both clocks.
+In scan shift mode (``test_mode`` at 1) each reset is taken from its pin instead of its synchronizer, so that the tester controls it. In functional mode the reset pins reach only the first synchronizer stage. That path is bounded to 7.8 ns and has no hold check, because the pins are asynchronous to both clocks.
 
 Modes
 -----
