@@ -81,6 +81,8 @@ With the enqueue pipeline idle, the first copy of a descriptor taken in cycle E 
 Queue events (``event_``)
 -------------------------
 
+A queue holds no descriptor at the start of cycle T when every copy written into it before T has been returned to a request taken in cycle T−2 or earlier. The rule below uses this.
+
 ================  ===  ==============================================================
 Port              Dir  Description
 ================  ===  ==============================================================
@@ -88,7 +90,7 @@ Port              Dir  Description
 ``event_queue``   out  Q-bit queue number
 ================  ===  ==============================================================
 
-When a copy is written in cycle T into a queue that held no descriptor at the start of cycle T, ``event_valid`` is high for one cycle in cycle T+1 with that queue's number. A queue holds no descriptor at the start of cycle T when every copy written into it before T has been returned to a request taken in cycle T−2 or earlier. There is no ready: at most one queue becomes non-empty per cycle.
+When a copy is written in cycle T into a queue that held no descriptor at the start of cycle T, ``event_valid`` is high for one cycle in cycle T+1 with that queue's number. There is no ready: at most one queue becomes non-empty per cycle.
 
 Dequeue requests (``deq_req_``) and responses (``deq_rsp_``)
 ------------------------------------------------------------
@@ -106,11 +108,13 @@ Port                Dir  Description
 ``deq_rsp_data``    out  48-bit per-copy descriptor, zero when ``deq_rsp_empty`` is 1
 ==================  ===  ==============================================================
 
-A request is taken in each cycle R in which ``deq_req_valid`` and ``deq_req_ready`` are both high, and its response is presented in cycle R+5 exactly. Requests may be made in every cycle. A queue must not be named in two consecutive cycles, because its head is rewritten from the link memory only two cycles after a dequeue. A request for the queue that the request taken in the previous cycle named gets an empty response and leaves the queue unchanged. ``deq_req_valid`` may fall, and ``deq_req_queue`` may change, in a cycle in which ``deq_req_ready`` is low. ``deq_req_ready`` comes from a register and is low while ``rst_n`` is asserted, until ``STATUS.INIT_DONE``, and while the free FIFO could not take every handle that the pipelines may still deliver. There is no ready on the response, because the scheduler asks only for what it can take.
+A request is taken in each cycle R in which ``deq_req_valid`` and ``deq_req_ready`` are both high, and its response is presented in cycle R+5 exactly. Requests may be made in every cycle. A queue must not be named in two consecutive cycles, because its head is rewritten from the link memory only two cycles after a dequeue. A request for the queue that the request of the previous cycle named gets an empty response and leaves the queue unchanged. ``deq_req_ready`` comes from a register and is low while ``rst_n`` is asserted, until ``STATUS.INIT_DONE``, and while the free FIFO could not take every handle that the pipelines may still deliver. There is no ready on the response, because the scheduler asks only for what it can take.
 
 A request taken in cycle R returns the oldest copy of its queue that no earlier request has returned, among the copies that are visible to it. A copy written in cycle T is visible to the request if the queue held another descriptor at the start of cycle T and R is T or later, or if the queue was empty at the start of cycle T and R is T+1 or later. When no copy is visible, the response has ``deq_rsp_empty`` at 1. A request for queue ``NUM_QUEUES`` or above gets an empty response with ``deq_rsp_last`` at 1 and sets ``ERROR.BAD_REQUEST``.
 
 ``deq_rsp_last`` is valid on every response, empty ones included. It is 1 when the queue's descriptor count, taken after every copy written up to cycle R+4 and every request taken up to cycle R+3, is zero. ``deq_rsp_empty`` says only that this request found nothing. It never says that the queue is empty now. A scheduler keeps its set of non-empty queues as follows: an event sets the queue's bit, a response with ``deq_rsp_last`` at 1 clears it, and an event and a last flag for one queue in the same cycle leave the bit set. Kept so, the set never leaves a queue that holds a descriptor without its bit.
+
+Only a request that is taken counts. The request of the previous cycle, in the rule on consecutive requests above, is the request taken in the previous cycle, so a request offered but not taken changes nothing. ``deq_req_valid`` may fall, and ``deq_req_queue`` may change, in a cycle in which ``deq_req_ready`` is low.
 
 Handle return (``free_``)
 -------------------------
@@ -167,8 +171,8 @@ Every register is 32 bits wide. Bits not named read zero and ignore writes.
 Address                     Name            Type  Fields (reset value)
 ==========================  ==============  ====  ============================================================
 ``0x0000``                  ID              RO    [31:16] 0x494F, [15:0] NUM_QUEUES
-``0x0004``                  CONTROL         RW    [0] ENQ_ENABLE (0): 1 lets ``enq_ready`` rise; a write acts on ``enq_ready`` by the first cycle in which its write response is presented
-``0x0008``                  STATUS          RO    [0] INIT_DONE (0): the copy-count memory has been cleared after reset; [27:16] FREE_SLOTS (2,048): descriptor slots not holding an admitted copy; a copy's slot counts as held from the cycle in which the copy is written through the second cycle after the request that returns it
+``0x0004``                  CONTROL         RW    [0] ENQ_ENABLE (0): 1 lets ``enq_ready`` rise
+``0x0008``                  STATUS          RO    [0] INIT_DONE (0): the copy-count memory has been cleared after reset; [27:16] FREE_SLOTS (2,048): descriptor slots not holding an admitted copy
 ``0x000C``                  ERROR           W1C   [0] BAD_QUEUE (0): a unicast descriptor named a queue at or above NUM_QUEUES; [1] BAD_REQUEST (0): a request named a queue at or above NUM_QUEUES; [2] reserved, reads 0
 ``0x0010``                  ENQ_COUNT       RO    descriptors taken on ``enq_``
 ``0x0014``                  ADMIT_COUNT     RO    copies admitted
@@ -187,11 +191,11 @@ Address                     Name            Type  Fields (reset value)
 
 ERROR bits are set by hardware and cleared by writing 1 to them. A bit set by hardware in the same cycle as a clearing write stays set. Bit 2 is reserved for a copy-count underflow flag and reads 0 in this revision. The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` alone.
 
-Counter and STATUS reads return the value at some cycle between the read's address handshake and its data. A counter counts an event no earlier than its cycle and no later than two cycles after it. The cycle of a copy, admitted or dropped, and of a discarded packet is the one in which it is, or would be, written.
-
 A group-table write takes effect for lookups made after it has reached the table. A packet taken on ``enq_`` between the write's address handshake and its response may see the old entry or the new one, never a mix. A packet taken after the response sees the new entry.
 
 Queue windows read the queue's state at some cycle between the read's address handshake and its data. A queue count read while the queue is busy may therefore be any value that the queue held in that time.
+
+Counter and STATUS reads return the value at some cycle between the read's address handshake and its data. A counter counts an event no earlier than its cycle and no later than two cycles after it. The cycle of a copy, admitted or dropped, and of a discarded packet is the one in which it is, or would be, written. FREE_SLOTS counts a copy's slot as held from the cycle in which the copy is written through the second cycle after the request that returns it. A CONTROL write acts on ``enq_ready`` by the first cycle in which its write response is presented.
 
 Scan
 ----
