@@ -22,7 +22,8 @@ mkdir -p "$out"
 } > "$out/files.f"
 
 status=0
-poppy sim -f "$out/files.f" --top "$top" -nospecify --seed 1 +period_ns=7.8125 > "$out/xcheck.log" 2>&1 || status=$?
+defines=$(python3 -c 'import json, sys; print(" ".join(f"+define+{name}={value}" for name, value in (json.load(open(sys.argv[1]))["bench"].get("defines") or {}).items()))' "${DESIGN_JSON:-design.json}")
+poppy sim -f "$out/files.f" --top "$top" -nospecify --seed 1 $defines +period_ns=7.8125 > "$out/xcheck.log" 2>&1 || status=$?
 grep -E "XCHECK|^cycles" "$out/xcheck.log" | head -n 30
 if [ $status -ne 0 ] || ! tail -n 5 "$out/xcheck.log" | grep -q "^XCHECK PASS$"; then
   echo "four-state check failed (simulator exit $status), see $out/xcheck.log"

@@ -130,9 +130,12 @@ EQUIV_WORDS_RECIPE = \
 
 # simulation of the testbench, four-state
 SIM_SEED ?= 1
+SIM_SOURCES ?= $(RTL_FILES)
+SIM_RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module $(DESIGN_TOP)
 SIM_RECIPE = \
   mkdir -p $(SIM_DIR) && \
-  poppy sim --threads $(THREADS) -nospecify -I tb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+  poppy sim --threads $(THREADS) -nospecify -I tb $(SIM_MODELS) $(SIM_SOURCES) $(BENCH_FILES) \
+    $(foreach define,$(BENCH_DEFINES),+define+$(define)) $(SIM_START) \
     --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_DIR)/sim.log 2>&1; \
   status=$$?; tail -n 5 $(SIM_DIR)/sim.log; \
   [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/sim.log
