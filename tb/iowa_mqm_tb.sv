@@ -131,6 +131,7 @@ module iowa_mqm_tb;
   bit [1:0] previous_rresp;
   int write_wait;
   int read_wait;
+  bit port_reset_strict;
 
   // clocks: axi_clk toggles on every rising edge of clk, so its rising edges fall on every other one
   initial begin
@@ -255,6 +256,16 @@ module iowa_mqm_tb;
     return 1;
   endfunction
 
+  function automatic void write_may_land();
+    shadow_c s;
+    wop.judged = 0;
+    s = m.shadow_of(wop.addr & 'hFFFC);
+    if (s != null && wop.strobe == 4'hF) begin
+      s.begin_write(wop.data & m.field_mask(wop.addr & 'hFFFC), cycle);
+      s.abandon();
+    end
+  endfunction
+
   function automatic void begin_core_reset();
     rst_n = 1'b0;
     core_fall_cycle = cycle;
@@ -264,15 +275,8 @@ module iowa_mqm_tb;
     pool_reset();
     free_waiting = 0;
     // a write the slave held when the core went into reset may land or not
-    if (wop != null && wop.address_done && !wop.done) begin
-      shadow_c s;
-      wop.judged = 0;
-      s = m.shadow_of(wop.addr & 'hFFFC);
-      if (s != null && wop.strobe == 4'hF) begin
-        s.begin_write(wop.data & m.field_mask(wop.addr & 'hFFFC), cycle);
-        s.abandon();
-      end
-    end
+    if (wop != null && wop.address_done && !wop.done)
+      write_may_land();
     if (rop != null && rop.address_done && !rop.done)
       rop.judged = 0;
   endfunction
@@ -311,7 +315,7 @@ module iowa_mqm_tb;
     if (cycle == core_rise_at) begin
       rst_n = 1'b1;
       core_rise_cycle = cycle;
-      m.reset_end = cycle + 2;
+      m.core_release(cycle);
     end
     if (axi_clk && axi_fall_at <= cycle && axi_fall_at > axi_fall_cycle)
       begin_axi_reset();
@@ -330,9 +334,9 @@ module iowa_mqm_tb;
     rsp_valid = deq_rsp_valid === 1'b1;
     ev_valid = event_valid === 1'b1;
 
-    if (core_state == 1 && cycle >= core_fall_cycle + 2)
+    if (core_state == 1 && cycle >= core_fall_cycle + CORE_RESET_EDGES)
       core_state = 2;
-    if (core_state == 2 && core_rise_cycle > core_fall_cycle && cycle >= core_rise_cycle + 2)
+    if (core_state == 2 && core_rise_cycle > core_fall_cycle && cycle >= core_rise_cycle + CORE_RESET_EDGES)
       core_state = 3;
 
     if (core_state != 1) begin
@@ -349,14 +353,14 @@ module iowa_mqm_tb;
       if (enq_ready_seen || deq_req_ready_seen) begin
         if (core_state == 2)
           m.fail("enq_ready or deq_req_ready high while rst_n is asserted");
-        else if (cycle < core_rise_cycle + 2 + 500)
+        else if (cycle < core_rise_cycle + CORE_RESET_EDGES + 500)
           m.fail($sformatf("ready rose %0d cycles after the reset ended, before the copy-count memory can be clear",
-                           cycle - core_rise_cycle - 2));
+                           cycle - core_rise_cycle - CORE_RESET_EDGES));
         if (core_state == 3) begin
           core_state = 0;
           m.ready_seen = cycle;
         end
-      end else if (core_state == 3 && cycle > core_rise_cycle + 2 + 900) begin
+      end else if (core_state == 3 && cycle > core_rise_cycle + CORE_RESET_EDGES + 900) begin
         m.fail("enq_ready and deq_req_ready still low 900 cycles after the reset ended");
         core_state = 0;
       end
@@ -486,6 +490,12 @@ module iowa_mqm_tb;
     end
   endfunction
 
+  function automatic bit core_in_reset_at(int edge_cycle);
+    if (edge_cycle < core_fall_cycle + 1 + CORE_RESET_EDGES)
+      return 0;
+    return core_rise_cycle < core_fall_cycle || edge_cycle <= core_rise_cycle + CORE_RESET_EDGES;
+  endfunction
+
   function automatic void axi_tick();
     bit awready_seen;
     bit wready_seen;
@@ -515,9 +525,10 @@ module iowa_mqm_tb;
     // the slave holds its readies low while either reset is in force
     quiet = axi_state == 2 || (core_state == 2 && cycle >= core_fall_cycle + 4);
     ready_due = axi_state == 0 && (core_state == 0 || core_state == 3) &&
-                !(core_state == 3 && cycle < core_rise_cycle + 8) && cycle > core_fall_cycle + 4 &&
-                !(core_state == 0 && cycle < core_rise_cycle + 8);
-    judge = axi_state == 0 && core_state != 1 && !(core_state == 0 && cycle < core_rise_cycle + 4);
+                !(core_state == 3 && cycle < core_rise_cycle + CORE_RESET_EDGES + 6) &&
+                cycle > core_fall_cycle + CORE_RESET_EDGES + 2 &&
+                !(core_state == 0 && cycle < core_rise_cycle + CORE_RESET_EDGES + 6);
+    judge = axi_state == 0 && core_state != 1 && !(core_state == 0 && cycle < core_rise_cycle + CORE_RESET_EDGES + 2);
 
     if (axi_state != 1) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
@@ -541,6 +552,10 @@ module iowa_mqm_tb;
 
     if (quiet && (awready_seen || wready_seen || arready_seen))
       m.fail("register port ready high while a reset is asserted");
+    if (port_reset_strict && cycle >= core_fall_cycle + 3 && core_state != 0 && core_state != 3 &&
+        (awready_seen || wready_seen || arready_seen))
+      m.fail($sformatf("register port ready high at the axi_clk edge of cycle %0d, after rst_n was sampled low at two clk edges",
+                       cycle));
 
     if (wop == null && write_ops.size() > 0) begin
       wop = write_ops.pop_front();
@@ -599,6 +614,13 @@ module iowa_mqm_tb;
       end
     end
 
+    // a transfer set up now is taken at the next axi_clk edge, two cycles on
+    if (port_reset_strict && core_in_reset_at(cycle + 2) &&
+        ((awvalid && awready_seen) || (wvalid && wready_seen) || (arvalid && arready_seen)))
+      m.fail($sformatf("register port handshake (aw %0b, w %0b, ar %0b) at the axi_clk edge of cycle %0d, with the core in reset after the edge of cycle %0d",
+                       awvalid && awready_seen, wvalid && wready_seen, arvalid && arready_seen, cycle + 2,
+                       core_fall_cycle + CORE_RESET_EDGES));
+
     s_axi_awvalid = awvalid;
     s_axi_awaddr = awvalid ? wop.addr[15:0] : 16'($urandom);
     s_axi_wvalid = wvalid;
@@ -620,6 +642,9 @@ module iowa_mqm_tb;
         // taken while rst_n is taking effect: answered either way and performed or not
         if (core_state == 1 || core_state == 2)
           wop.judged = 0;
+        // a write taken at least one edge before the core enters reset may still land
+        if (core_state == 1 && cycle + 2 < core_fall_cycle + CORE_RESET_EDGES)
+          write_may_land();
         if (wop.judged)
           m.write_begin(wop);
       end
@@ -985,6 +1010,7 @@ module iowa_mqm_tb;
     previous_rresp = 0;
     write_wait = 0;
     read_wait = 0;
+    port_reset_strict = 0;
 
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
@@ -997,6 +1023,7 @@ module iowa_mqm_tb;
       "errors": test_errors();
       "backpressure": test_backpressure();
       "depth": test_depth();
+      "reset_port": test_reset_port();
       "smoke": test_smoke();
       default: m.fail($sformatf("unknown test %s", test_name));
     endcase

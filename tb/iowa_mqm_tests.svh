@@ -954,11 +954,13 @@
     if (kind == 0) begin
       if (w.aborted || r.aborted)
         m.fail("rst_n alone dropped a register transfer");
-      if (w.address_cycle < fall && w.data_cycle < fall && w.first_valid_cycle >= fall + 4 && w.resp != SLVERR)
+      if (w.address_cycle < fall + CORE_RESET_EDGES - 2 && w.data_cycle < fall + CORE_RESET_EDGES - 2 &&
+          w.first_valid_cycle >= fall + CORE_RESET_EDGES + 2 && w.resp != SLVERR)
         m.fail($sformatf("write taken before rst_n (offset %0d) answered %0d after the reset, expected SLVERR", offset, w.resp));
-      if (r.address_cycle < fall && r.first_valid_cycle >= fall + 4 && r.resp != SLVERR)
+      if (r.address_cycle < fall + CORE_RESET_EDGES - 2 && r.first_valid_cycle >= fall + CORE_RESET_EDGES + 2 &&
+          r.resp != SLVERR)
         m.fail($sformatf("read taken before rst_n (offset %0d) answered %0d after the reset, expected SLVERR", offset, r.resp));
-      if (w.address_cycle > core_rise_cycle + 2 && w.resp != OKAY)
+      if (w.address_cycle > core_rise_cycle + CORE_RESET_EDGES && w.resp != OKAY)
         m.fail($sformatf("write taken after rst_n ended answered %0d", w.resp));
     end
     if (r.done && r.resp == OKAY && r.rdata != old_value && r.rdata != new_value &&
@@ -974,11 +976,12 @@
       m.fail($sformatf("read back after reset answered %0d", readback.resp));
     if (register_target && core) begin
       bit late;
-      late = w.address_cycle > core_rise_cycle + 2 && !w.aborted;
+      late = w.address_cycle > core_rise_cycle + CORE_RESET_EDGES && !w.aborted;
       if (late && value != new_value)
         m.fail($sformatf("register written after rst_n (kind %0d, offset %0d) reads 0x%08h, expected 0x%08h",
                          kind, offset, value, new_value));
-      if (!late && value != DESC_LIMIT_RESET && !(kind == 0 && w.data_cycle >= fall && value == new_value))
+      if (!late && value != DESC_LIMIT_RESET &&
+          !(kind == 0 && w.data_cycle >= fall + CORE_RESET_EDGES - 2 && value == new_value))
         m.fail($sformatf("register after rst_n (kind %0d, offset %0d) reads 0x%08h, expected the reset value (write of 0x%08h taken in cycle %0d, answered %0d%s, reset fell in %0d)",
                          kind, offset, value, new_value, w.address_cycle, w.resp, w.aborted ? ", dropped" : "", fall));
     end else begin
@@ -1059,7 +1062,7 @@
     enq_stream = 1;
     for (int target = 0; target < 2; target++)
       for (int kind = 0; kind < 3; kind++)
-        for (int offset = -2; offset < span; offset += (kind == 0) ? 1 : 2)
+        for (int offset = (kind == 1) ? -2 : -CORE_RESET_EDGES; offset < span; offset += (kind == 0) ? 1 : 2)
           sweep_case(target, kind, offset);
     enq_stream = 0;
     for (int kind = 0; kind < 3; kind++)
@@ -1068,6 +1071,101 @@
     drain(4000);
     check_counters();
     test_mode_reset();
+  endtask
+
+  // one write and one read offered at an axi_clk edge near a fall of rst_n; none may be taken at an edge at
+  // which the core is in reset, and one held through the reset is taken once the readies rise and performed
+  task automatic reset_port_case(bit edge_with_axi, int offset, int unsigned data);
+    int fall;
+    int offer;
+    int entry_edge;
+    int release_edge;
+    int unsigned old_entry;
+    int unsigned entry;
+    axi_op_c w;
+    axi_op_c r;
+    axi_op_c readback;
+    shadow_c target;
+    bit write_late;
+    bit read_late;
+
+    read_expect(STATUS_ADDR, (NUM_SLOTS << 16) | 1, "STATUS before rst_n");
+    read_expect(CONTROL_ADDR, 1, "CONTROL before rst_n");
+    target = m.shadow_of(GROUP_BASE + 4 * 7);
+    reg_read(GROUP_BASE + 4 * 7, old_entry);
+    target.settle(old_entry);
+    wait_cycles(4);
+
+    // rst_n is first sampled low at the edge of cycle fall + 1; odd cycles carry axi_clk edges
+    fall = next_axi_tick() + 8;
+    if (edge_with_axi)
+      fall++;
+    offer = fall + 1 + offset;
+    core_pulse(fall);
+    w = write_op(GROUP_BASE + 4 * 7, data, 4'hF);
+    r = read_op(ID_ADDR);
+    w.judged = 0;
+    r.judged = 0;
+    w.address_delay = 0;
+    w.data_delay = 0;
+    w.ready_delay = 0;
+    r.address_delay = 0;
+    r.ready_delay = 0;
+    wait_until(offer - 3);
+    write_ops.push_back(w);
+    read_ops.push_back(r);
+    wait_op(w);
+    wait_op(r);
+
+    // transfers are taken at the axi_clk edge after the cycle the bench saw the ready in
+    entry_edge = fall + 1 + CORE_RESET_EDGES;
+    release_edge = core_rise_at + 1 + CORE_RESET_EDGES;
+    write_late = w.address_cycle + 2 >= release_edge && w.data_cycle + 2 >= release_edge;
+    read_late = r.address_cycle + 2 >= release_edge;
+
+    readback = read_op(GROUP_BASE + 4 * 7);
+    readback.judged = 0;
+    read_ops.push_back(readback);
+    wait_op(readback);
+    entry = readback.rdata;
+    if (readback.resp != OKAY)
+      m.fail($sformatf("GROUP 7 read back after rst_n answered %0d", readback.resp));
+    if (write_late && w.resp != OKAY)
+      m.fail($sformatf("write held through rst_n (offset %0d) answered %0d, expected OKAY", offset, w.resp));
+    if (w.resp == OKAY && entry != data)
+      m.fail($sformatf("write answered OKAY (offset %0d) but GROUP 7 reads 0x%08h, expected 0x%08h", offset, entry, data));
+    if (entry != data && entry != old_entry)
+      m.fail($sformatf("GROUP 7 after rst_n (offset %0d) reads 0x%08h, neither old 0x%08h nor new 0x%08h",
+                       offset, entry, old_entry, data));
+    if (w.resp != OKAY && w.resp != SLVERR)
+      m.fail($sformatf("write around rst_n (offset %0d) answered %0d", offset, w.resp));
+    if (read_late && r.resp != OKAY)
+      m.fail($sformatf("read held through rst_n (offset %0d) answered %0d, expected OKAY", offset, r.resp));
+    if (r.resp == OKAY && r.rdata != ID_VALUE)
+      m.fail($sformatf("ID read around rst_n (offset %0d) returned 0x%08h", offset, r.rdata));
+    if (r.resp != OKAY && r.resp != SLVERR)
+      m.fail($sformatf("read around rst_n (offset %0d) answered %0d", offset, r.resp));
+    target.settle(entry);
+    $display("rst_n first low at edge %0d (%s axi_clk), offered at edge %0d: write taken at edges %0d/%0d, answered %0d, %s; read taken at edge %0d, answered %0d; core in reset at edges %0d to %0d",
+             fall + 1, edge_with_axi ? "with" : "without", offer, w.address_cycle + 2, w.data_cycle + 2, w.resp,
+             (entry == data) ? "performed" : "not performed", r.address_cycle + 2, r.resp, entry_edge, release_edge - 1);
+
+    wait_ready(3000);
+    reg_write(CONTROL_ADDR, 1);
+  endtask
+
+  task automatic test_reset_port();
+    int round;
+    max_cycles = 20000;
+    start_up();
+    port_reset_strict = 1;
+    round = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -2; offset <= CORE_RESET_EDGES + 3; offset++)
+        if ((offset & 1) == phase) begin
+          reset_port_case(phase == 0, offset, 'h12345678 + 'h01010101 * round);
+          round++;
+        end
   endtask
 
   // with test_mode high both resets come straight from their pins, so the readies fall before the
@@ -1093,7 +1191,7 @@
     if (after_fall !== 5'b00000)
       m.fail($sformatf("test_mode reset: readies %05b before the first clock edge after the reset pins fell", after_fall));
     // released through the synchronizers, as in functional operation
-    wait_until(fall + 4);
+    wait_until(fall + CORE_RESET_EDGES + 2);
     test_mode = 1'b0;
     recover(1, 5);
     check_counters();

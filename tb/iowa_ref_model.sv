@@ -1,3 +1,7 @@
+`ifndef IOWA_CORE_RESET_EDGES
+`define IOWA_CORE_RESET_EDGES 2
+`endif
+
 package iowa_ref_model_pkg;
 
   localparam int NUM_QUEUES = 144;
@@ -9,6 +13,9 @@ package iowa_ref_model_pkg;
   localparam int NUM_PROFILES = 8;
   localparam int NUM_PORTS = 16;
   localparam int FAR = 1 << 30;
+
+  // rst_n acts this many clk edges after the first edge that samples the new level
+  localparam int CORE_RESET_EDGES = `IOWA_CORE_RESET_EDGES;
 
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
@@ -475,6 +482,10 @@ package iowa_ref_model_pkg;
       end
       reset_end = FAR;
       ready_seen = FAR;
+    endfunction
+
+    function void core_release(int cycle);
+      reset_end = cycle + CORE_RESET_EDGES;
     endfunction
 
     function copy_c issued_at(int order);

@@ -1,8 +1,13 @@
 `timescale 1ns/1ps
 
+`ifndef IOWA_CORE_RESET_EDGES
+`define IOWA_CORE_RESET_EDGES 2
+`endif
+
 module iowa_mqm_xcheck_tb;
 
   localparam int QUEUE_WIDTH = 8;
+  localparam int CORE_RESET_EDGES = `IOWA_CORE_RESET_EDGES;
 
   logic clk;
   logic axi_clk;
@@ -213,9 +218,9 @@ module iowa_mqm_xcheck_tb;
     scan_in = '0;
 
     // both resets at their minimum length from an unknown state
-    repeat (4) @(negedge clk);
+    repeat (CORE_RESET_EDGES + 2) @(negedge clk);
     armed = 1;
-    repeat (4) @(negedge clk);
+    repeat (6 - CORE_RESET_EDGES) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     wait_ready();
