@@ -77,7 +77,7 @@ endef
 
 layout_inputs = flow/$(1).tcl $(FLOW_COMMON) $(FLOW_EXTRA) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(2)
 
-.PHONY: all synth floorplan place cts route eco final views equiv sim model xcheck scan clock-tree spares a1-reserve check signoff release clean \
+.PHONY: all synth floorplan place cts route eco final views equiv sim sim-netlist model xcheck scan clock-tree spares a1-reserve check signoff release clean \
   check-clock-tree check-spares check-bench check-place check-gate-place check-early check-floorplan check-route check-gate-route check-equiv check-equiv-words check-a1
 
 all: final
@@ -128,6 +128,17 @@ equiv-words: synth
 SIM_ARGS ?= +test=workload
 
 sim:
+	$(SIM_RECIPE)
+
+# the same on a netlist of the layout, two-state from random values, because
+# the flops at the scan chain ends have no reset and keep scan_out unknown in
+# a four-state run
+SIM_NETLIST ?= $(BUILD_DIR)/final/final.v
+
+sim-netlist: SIM_SOURCES = $(SIM_NETLIST)
+sim-netlist: SIM_START = $(SIM_RANDOM_START)
+sim-netlist: SIM_DIR = $(BUILD_DIR)/sim_netlist
+sim-netlist:
 	$(SIM_RECIPE)
 
 model:

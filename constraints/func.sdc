@@ -87,16 +87,16 @@ set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n is asynchronous and enters a two-stage synchronizer on clk, and its
-# wire to the first stage is bounded to one core period so that the reset
-# takes effect two clk edges after the pin falls
+# wire to the first stage is bounded to one core period so that the first
+# stage sees the pin at the next clk edge
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check applies to an asynchronous pin, because the synchronizer
 # resolves any edge that falls inside its window
 set_false_path -hold -from [get_ports rst_n]
 # axi_rst_n is asynchronous and enters a two-stage synchronizer on axi_clk,
 # and its wire to the first stage is bounded to one core period, well inside
-# an axi_clk cycle, so that the reset takes effect two axi_clk edges after the
-# pin falls
+# an axi_clk cycle, so that the first stage sees the pin at the next axi_clk
+# edge
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports axi_rst_n]
 # no hold check applies to an asynchronous pin, because the synchronizer
 # resolves any edge that falls inside its window

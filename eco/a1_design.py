@@ -3,6 +3,7 @@ import json
 import sys
 
 source, root, target = sys.argv[1:4]
+bench_defines = dict(define.split("=", 1) for define in sys.argv[4:])
 
 
 def moved(path):
@@ -21,6 +22,8 @@ bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
 bench["plusargs"] = [f"{arguments} +a1" for arguments in bench["plusargs"]]
+if bench_defines:
+    bench["defines"] = bench_defines
 
 with open(target, "w") as out:
     json.dump(design, out, indent=2)

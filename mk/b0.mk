@@ -10,6 +10,8 @@ B0_DIR = build/$(DESIGN_TOP)_b0
 B0_SRC = $(B0_DIR)/src
 B0_DESIGN_JSON = build/iowa_mqm_b0/design.json
 B0_PATCHES = $(sort $(wildcard b0/*.patch))
+# the core reset takes effect four clk edges after its pin falls
+B0_BENCH_DEFINES = IOWA_CORE_RESET_EDGES=4
 B0_SIGNOFF = signoff/$(DESIGN_TOP)_b0.toml
 B0_FLOW = $(filter-out flow/b0/baseline.tcl,$(sort $(wildcard flow/b0/*)))
 B0_RTL_FILES = $(shell [ -f $(B0_DESIGN_JSON) ] && python3 -c 'import json; print(" ".join(json.load(open("$(B0_DESIGN_JSON)"))["files"]))')
@@ -25,16 +27,33 @@ $(B0_DESIGN_JSON): $(A1_DESIGN_JSON) $(B0_PATCHES) eco/a1_design.py mk/b0.mk
 	  patch -d $(B0_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$file \
 	    || { echo "b0: $$file does not apply to the A1 sources"; exit 1; }; \
 	done
-	python3 eco/a1_design.py design.json $(B0_SRC) $@
+	python3 eco/a1_design.py design.json $(B0_SRC) $@ $(B0_BENCH_DEFINES)
 
 b0-rtl: $(B0_DESIGN_JSON)
+
+# the reference of B0's function: A1's sources with B0's reset change alone,
+# without the clock gates of the other patches
+B0_REF_DIR = $(B0_DIR)/reference
+B0_REF_SRC = $(B0_REF_DIR)/src
+B0_REF_PATCHES = b0/b0_core_reset_delay.patch
+B0_REF_DESIGN_JSON = $(B0_REF_DIR)/design.json
+B0_REF_RTL_FILES = $(shell [ -f $(B0_REF_DESIGN_JSON) ] && python3 -c 'import json; print(" ".join(json.load(open("$(B0_REF_DESIGN_JSON)"))["files"]))')
+
+$(B0_REF_DESIGN_JSON): $(A1_DESIGN_JSON) $(B0_REF_PATCHES) eco/a1_design.py mk/b0.mk
+	rm -rf $(B0_REF_SRC) $@ && mkdir -p $(B0_REF_SRC)
+	cp -r $(A1_SRC)/rtl $(A1_SRC)/tb $(A1_SRC)/doc $(B0_REF_SRC)/
+	for file in $(B0_REF_PATCHES); do \
+	  patch -d $(B0_REF_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$file \
+	    || { echo "b0: $$file does not apply to the A1 sources"; exit 1; }; \
+	done
+	python3 eco/a1_design.py design.json $(B0_REF_SRC) $@ $(B0_BENCH_DEFINES)
 
 # any rule of the Makefile on B0; the A0 layout is built first where B0's
 # frozen check needs its final DEF. REVISION_DIR is named too, because the
 # calling make exports its own (A0's) to the views, pictures and DRC rules
 b0-%: $(B0_DESIGN_JSON)
 	$(MAKE) $* BUILD_DIR=$(B0_DIR) REVISION_DIR=$(B0_DIR) RTL_FILES='$(B0_RTL_FILES)' FLOW_OVERLAY=flow/b0/settings.tcl \
-	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) PICTURE_REVISION=b0 \
+	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) PICTURE_REVISION=b0 BENCH_DEFINES='$(B0_BENCH_DEFINES)' \
 	  XCHECK_DESIGN=$(B0_DESIGN_JSON) XCHECK_DIR=$(B0_DIR)/xcheck
 
 # the baseline's rules, with A1's sources and only the overlay that frees
@@ -43,18 +62,19 @@ b0base-%: $(A1_DESIGN_JSON)
 	$(MAKE) $* BUILD_DIR=$(B0_BASE_DIR) REVISION_DIR=$(B0_BASE_DIR) RTL_FILES='$(A1_RTL_FILES)' FLOW_OVERLAY=flow/b0/baseline.tcl \
 	  FLOW_EXTRA=flow/b0/baseline.tcl PICTURE_REVISION=b0_base
 
-# B0's synthesis against A1's patched RTL, with B0's clock gates taken as the
-# enables they stand for; the reference is A1's RTL as its synthesis reads it,
-# with the registers named as that synthesis names them, because the RTL's
-# plain reading names the bits of unpacked arrays otherwise; scan_en is held
+# B0's synthesis against A1's patched RTL with B0's reset change, with B0's
+# clock gates taken as the enables they stand for; the reference is that RTL
+# as its synthesis reads it, with the registers named as that synthesis names
+# them, because the RTL's plain reading names the bits of unpacked arrays
+# otherwise; scan_en is held
 # low, since a gated register without its enable mux loads whenever the
 # gate's test enable is high
 b0-equiv-a1: EQUIV_DIR = $(shell realpath -m $(B0_DIR))/equiv_a1
 b0-equiv-a1: EQUIV_NETLIST = $(B0_DIR)/synth/synth.v
-b0-equiv-a1: EQUIV_RTL_FILES = $(A1_RTL_FILES)
+b0-equiv-a1: EQUIV_RTL_FILES = $(B0_REF_RTL_FILES)
 b0-equiv-a1: EQUIV_CONSTANTS = scan_en: 0
 
-b0-equiv-a1: $(B0_DESIGN_JSON) $(A1_DESIGN_JSON)
+b0-equiv-a1: $(B0_DESIGN_JSON) $(B0_REF_DESIGN_JSON)
 	$(MAKE) b0-synth
 	@$(EQUIV_WORDS_RECIPE)
 

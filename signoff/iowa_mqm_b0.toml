@@ -40,6 +40,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# the register port's readies against a core reset that falls one and two clk
+# edges before an axi_clk edge; the design's bench already has twelve runs
+[[extra_bench]]
+top = "iowa_mqm_tb"
+files = ["$b0_dir/src/tb/iowa_ref_model.sv", "$b0_dir/src/tb/iowa_mqm_tb.sv"]
+inc = ["$b0_dir/src/tb"]
+defines = { IOWA_CORE_RESET_EDGES = "4" }
+plusargs = ["+test=reset_port +a1"]
+
 # chain ends in functional operation, which the specification leaves free
 
 [[timing.port]]
@@ -49,7 +58,8 @@ input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
 # resets in functional operation: each pin enters a two-stage synchronizer on
-# its own clock, for assertion and release alike
+# its own clock, for assertion and release alike; the core reset follows its
+# synchronizer through two plain registers
 
 [[crossing]]
 scheme = "reset"
