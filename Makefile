@@ -255,6 +255,8 @@ signoff:
 	status=0; \
 	$(MAKE) sim || status=1; \
 	$(MAKE) sim-a1 || status=1; \
+	$(MAKE) b0-sim SIM_ARGS='+test=reset_port +a1' || status=1; \
+	$(MAKE) b0-sim-netlist SIM_ARGS='+test=reset_port +a1' || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) b0-xcheck || status=1; \
 	$(MAKE) scan || status=1; \

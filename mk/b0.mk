@@ -89,6 +89,7 @@ check-b0: $(B0_DESIGN_JSON)
 	  FLOW_EXTRA='$(B0_FLOW)' SIGNOFF_CONFIG=$(B0_SIGNOFF) SIGNOFF_OUT=$(B0_CHECK_DIR)/signoff \
 	  check-bench check-gate-place check-early check-floorplan check-route check-gate-route \
 	  check-equiv-words check-scan check-clock-tree check-spares
+	$(MAKE) b0-sim SIM_ARGS='+test=reset_port +a1'
 	$(MAKE) b0-equiv-a1
 
 # sign-off of B0, whole or some groups
