@@ -135,7 +135,7 @@ Queue q, slots and cycles below follow the pipeline tables of the specification 
 Revision B0
 -----------
 
-The plan's section on revision B0 was reviewed before any B0 work, with only the requirements, the plan, the locked limits and the measured power and clock figures of A0 (run r14) as input. It looked for faults in ordinary operation, at limits and mode changes, and against the budgets. Scan shift with every gate open, the resets in test mode, hold at the fast corner and spare reach showed no failing case from the figures. The plan was then corrected for the four findings below. Runs r16 (baseline), r17 (channel spines alone), r18 (B0) and r19 (B0 with the gates' reset term from the synchronizers) are the revision's runs; runs r20 to r22 sign off that layout unchanged.
+The plan's section on revision B0 was reviewed before any B0 work, with only the requirements, the plan, the locked limits and the measured power and clock figures of A0 (run r14) as input. It looked for faults in ordinary operation, at limits and mode changes, and against the budgets. Scan shift with every gate open, the resets in test mode, hold at the fast corner and spare reach showed no failing case from the figures. The plan was then corrected for the four findings below. Runs r16 (baseline), r17 (channel spines alone), r18 (B0) and r19 (B0 with the gates' reset term from the synchronizers) are the revision's runs; runs r20 to r22 sign off that layout unchanged. Finding B5 comes from a later reading of the reset sequence, and run r23 signs off B0 laid out again with its fix.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,11 @@ The plan's section on revision B0 was reviewed before any B0 work, with only the
      - The largest group of free registers that hold their value is the SRAM capture registers, which A1 loads every cycle because the macros hold their outputs. Gated, such a register keeps its own value where A1 takes the macro's, so a proof with the macro outputs free finds B0 and A1 different.
      - major
      - Gating goes to registers with a load enable in A1's RTL. A register that A1 loads every cycle from a macro is gated only with a sequential proof that models the macro's hold, or stays free. No capture register is gated.
-     - ``make b0-equiv-a1``: B0's synthesis against A1's patched RTL, EQUIVALENT, with the registers free, not paired one by one (r18, r19, r22; see below); the locked bench on B0's RTL (all 12 runs) and sign-off's gate simulation of B0's netlists (r18, r19)
+     - ``make b0-equiv-a1``: B0's synthesis against A1's patched RTL (from r23 with B0's reset change), EQUIVALENT, with the registers free, not paired one by one (r18, r19, r22; see below); the locked bench on B0's RTL (all 12 runs) and sign-off's gate simulation of B0's netlists (r18, r19)
+   * - B5
+     - The register port's readies are loaded at ``axi_clk`` edges from the core's running flag, which falls with the core reset. With ``rst_n`` first low at clk edge E, the core enters reset after edge E + 1, but the readies stay high through the next ``axi_clk`` edge, so the port takes a transfer at edge E + 2 or E + 3 with the core in reset and answers it with SLVERR. The slave must learn of the reset two clk edges before the core acts on it, which only the pin itself does.
+     - major
+     - In B0 the core reset follows its synchronizer through two more clk registers and acts four edges after the pin falls, and the readies take the synchronizer's output (``b0/b0_core_reset_delay.patch``). The reset's length, and with it the minimum pin lengths, are unchanged. A0 and A1 are frozen layouts and keep the fault, which the integration notes state.
+     - bench run ``reset_port`` (``rst_n`` first low at a clk edge with and without ``axi_clk``, a write and a read offered at every ``axi_clk`` edge from E − 2 to E + 7): fails on A0's, A1's and B0's earlier RTL and on B0's earlier synthesis (two handshakes, at E + 2 and E + 3), passes on B0's RTL and on B0's synthesis and final netlists (r23); sign-off's crossings check on B0 (r23)
 
 The equivalence of B0's synthesis with A1's RTL proves every output and macro pin from any start, with the clock gates taken as the enables they stand for and a clear taken to end away from a clock edge. A run that pairs the registers one by one, on B0's synthesis of commit 8c45318 (run r19), ends with no answer: 256 clock-gate latches have no partner (144 in A1's synthesis and 112 in B0's, each listed with the cause "a clock gate"), and every differing point that it lists (16 shown of 1,248) has the core reset synchronizer's last stage low, that is, a register held in reset. There B0's gate is open and the register's data pin takes the new value, where A1's takes the register's own; the clear holds both registers. The run's search for a sequence in which the designs part found none before its time ran out, which proves nothing either way. So finding B4's proof is of the design, with the registers free, and not of each register one by one; the paired proof stays open, and a gate that opens in reset cannot meet it as the checker compares data pins.

@@ -55,7 +55,7 @@ The clock pins load the chip's tree with 0.0300 pF (``clk``) and 0.0301 pF (``ax
 Resets
 ------
 
-Both resets are active low and asynchronous. Each enters a two-stage synchronizer on its own clock for assertion and release alike, so a reset takes effect two or three edges of its clock after the pin falls and ends two or three edges after it rises. The clocks must run during reset. The resets may be asserted and released in any order.
+Both resets are active low and asynchronous. Each enters a two-stage synchronizer on its own clock for assertion and release alike, so a reset takes effect and ends the number of edges that the interface gives (Clocks and resets), or one edge later. In B0 that is four ``clk`` edges for ``rst_n``, two more than in A0 and A1. The clocks must run during reset. The resets may be asserted and released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ Both resets are active low and asynchronous. Each enters a two-stage synchronize
      - 4 ``axi_clk`` cycles
      - Clears the AXI4-Lite slave and drops the responses that it still owes. An access that has reached the register file is performed whole or not at all. The core goes on moving traffic.
 
-``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds its ready outputs low while either reset is asserted. A transfer may be offered in the first cycle after its ready rises. With ``test_mode`` at 1 each reset comes straight from its pin, and the tester drives it in step with the shift clock.
+``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds its ready outputs low while either reset is asserted. A0 and A1 keep a fault here: their register port can take a transfer at the first ``axi_clk`` edge after the core has entered reset, one or two ``clk`` cycles after it, and answers it with SLVERR. A master that asserts ``rst_n`` while it offers a register access must expect that answer from A0 and A1. B0 takes no transfer while the core is in reset. A transfer may be offered in the first cycle after its ready rises. With ``test_mode`` at 1 each reset comes straight from its pin, and the tester drives it in step with the shift clock.
 
 In a two-state simulation that gives the block random start values, drive ``rst_n`` high for at least three ``clk`` edges before its first assertion. Otherwise the synchronized core reset may start low and never fall. An event-driven simulator clears a flop only at an edge of its clear or at its own clock edge. It therefore never clears the queue counts, bytes and profile numbers behind the per-queue clock gates, which stay closed in reset. A flop's clear in silicon acts on its level, so this concerns simulation only. It applies to A0, A1 and B0. In run r21 the depth run of the bench started from random values in the design alone, in the simulator's two-state trial, with seeds 1 to 9. It failed on A1's and B0's RTL from seeds 4 and 9 and passed from the rest. A scratch copy of the bench that holds ``rst_n`` high for the first three edges passed from seeds 4 and 9 on both. The bench itself starts with the pins low, from zeros.
 
@@ -417,7 +417,7 @@ A1 must be signed off again at A0's targets. Its r13 views passed the view check
 Revision B0
 -----------
 
-B0 has A1's function at the ports, A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, runs r18 and r19), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r19's layout.
+B0 has A1's function at the ports except in reset, where its core reset acts two ``clk`` edges later and its register port takes no transfer while the core is in reset (Resets, and the interface's Clocks and resets). It has A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, runs r18 and r19), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r19's layout.
 
 .. list-table:: Mean register arrival in ns (views)
    :header-rows: 1

@@ -17,7 +17,16 @@ Port                    Dir     Description
 ``axi_rst_n``           in      register port reset, active low, at least 4 ``axi_clk`` cycles
 ======================  ======  ==============================================================
 
-Both resets may be asserted and released at any time and in any order. They are synchronized inside the block, so a reset takes effect two edges of its own clock after the pin falls, and ends two edges after the pin rises.
+Both resets may be asserted and released at any time and in any order. They are synchronized inside the block. A reset that takes effect N edges of its own clock after the pin falls, where the pin is first low at edge E, holds the logic behind it in reset from just after edge E + N − 1, so that logic takes no transfer at edge E + N or later. It ends N edges after the pin rises in the same way. N is given below.
+
+=============  ======================  ==========================================
+Reset          A0 and A1               B0
+=============  ======================  ==========================================
+``rst_n``      2 ``clk`` edges         4 ``clk`` edges
+``axi_rst_n``  2 ``axi_clk`` edges     2 ``axi_clk`` edges
+=============  ======================  ==========================================
+
+In B0 the register port learns of a core reset two ``clk`` edges before the core enters it. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the first ``axi_clk`` edge after edge E + 1, so the last ``axi_clk`` edge at which the port can take a transfer is E + 2 or E + 3, and no transfer is taken while the core is in reset. In A0 and A1 the readies fall only at the first ``axi_clk`` edge after the core has entered reset, so the port can take a transfer at that edge and answers it with SLVERR.
 
 Enqueue link (``enq_``)
 -----------------------
@@ -214,7 +223,7 @@ Both are held low in functional operation. Chains 0 to 14 are clocked by ``clk``
 Reset behaviour
 ---------------
 
-``rst_n`` alone clears every queue, the descriptor allocator, the pipelines, the free FIFO, the counters, the error flags, the profiles, the queue profile numbers and ``CONTROL``, and then clears the copy-count memory, which takes 512 cycles after the reset ends. During the reset and the clearing, ``enq_ready`` and ``deq_req_ready`` are low and ``event_valid``, ``deq_rsp_valid`` and ``free_valid`` are low. Responses owed to requests taken before the reset are not sent. The block forgets every handle that it held, and returns none of them: asserting ``rst_n`` releases all handles, so the buffer manager must be reset with the block or reclaim every handle that it had sent before sending again. The group table keeps its contents. While ``rst_n`` is asserted the register port takes no transfer, and a transfer that it had already taken is answered with SLVERR.
+``rst_n`` alone clears every queue, the descriptor allocator, the pipelines, the free FIFO, the counters, the error flags, the profiles, the queue profile numbers and ``CONTROL``, and then clears the copy-count memory, which takes 512 cycles after the reset ends. During the reset and the clearing, ``enq_ready`` and ``deq_req_ready`` are low and ``event_valid``, ``deq_rsp_valid`` and ``free_valid`` are low. Responses owed to requests taken before the reset are not sent. The block forgets every handle that it held, and returns none of them: asserting ``rst_n`` releases all handles, so the buffer manager must be reset with the block or reclaim every handle that it had sent before sending again. The group table keeps its contents. While the core is in reset the register port takes no transfer, except in A0 and A1 at the edge given under Clocks and resets. An access that the port had taken and not yet answered when the core entered reset is answered with SLVERR, and a write among them may or may not have been performed.
 
 ``axi_rst_n`` alone clears the register port. Responses still owed are dropped, since the master is taken to be reset with it. A write that had reached the core's registers before the reset took effect is performed whole or not at all. The core goes on moving traffic.
 

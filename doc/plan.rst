@@ -41,7 +41,7 @@ The slave passes each register access to the register file with a four-phase han
 Resets
 ------
 
-Both resets are active low. Each passes through its own two-stage synchronizer (``iowa_reset_sync``) on its own clock, for assertion as well as release. Every flop and every SRAM input behind a reset therefore changes only at a clock edge, and a reset never catches a macro or the other domain between edges. The clocks run during reset. Flops take the synchronized reset on their asynchronous clear. Because it changes only just after a clock edge, it is timed for recovery and removal like a data path, and a flop behind a closed clock gate is cleared as well.
+Both resets are active low. Each passes through its own two-stage synchronizer (``iowa_reset_sync``) on its own clock, for assertion as well as release. In B0 the core reset is taken from two more ``clk`` registers behind its synchronizer, so it acts two edges later than in A0 and A1 (the edge counts are in the interface, Clocks and resets). Every flop and every SRAM input behind a reset therefore changes only at a clock edge, and a reset never catches a macro or the other domain between edges. The clocks run during reset. Flops take the synchronized reset on their asynchronous clear. Because it changes only just after a clock edge, it is timed for recovery and removal like a data path, and a flop behind a closed clock gate is cleared as well.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ Both resets are active low. Each passes through its own two-stage synchronizer (
      - axi_clk
      - Clears the AXI4-Lite slave and drops every response that it still owes. The core goes on moving traffic. An access that has reached the register file is performed whole or not at all.
 
-No port accepts a transfer while the logic behind it is in reset. ``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while either reset is active, because every register sits in the clk domain, and answers an access that it had already taken with SLVERR when the core enters reset.
+No port accepts a transfer while the logic behind it is in reset. ``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while either reset is active, because every register sits in the clk domain, and answers an access that it had already taken with SLVERR when the core enters reset. The readies are loaded only at ``axi_clk`` edges, from values of the edge before, so the slave must learn of a core reset two ``clk`` edges before the core acts on it. In B0 the readies take the core synchronizer's output, which leads the core reset by the two extra registers. A0 and A1 take only the core's running flag, which falls with the core reset, so a ready can still be high at the first ``axi_clk`` edge after the core has entered reset, and an access taken there is answered with SLVERR. A0 and A1 keep this fault.
 
 Each domain sees the other's synchronized reset as ordinary data. The slave reads the core's synchronized reset at its own edges, drops its request and answers SLVERR. The register file reads the slave's synchronized reset and drops its acknowledge.
 
@@ -89,7 +89,7 @@ The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles 
      - 8 cycles
      - 4 cycles
 
-The set lengths keep three ``clk`` cycles and two ``axi_clk`` cycles in hand, so that one time covers both domains and any order of assertion and release. A synchronized reset asserts two or three edges after its pin falls and releases two or three edges after it rises. A transfer may be offered in the first cycle after the corresponding ready rises.
+The set lengths keep three ``clk`` cycles and two ``axi_clk`` cycles in hand, so that one time covers both domains and any order of assertion and release. A synchronized reset asserts and releases one edge later than the interface states where the first stage resolves late. B0's two extra registers delay the core reset without shortening it, so the table holds for every revision. B0's readies are low while the synchronizer's output or the running flag is low, and the two overlap for any pin held low for three cycles or more. A transfer may be offered in the first cycle after the corresponding ready rises.
 
 In scan shift mode (``test_mode`` at 1) each reset is taken from its pin instead of its synchronizer, so that the tester controls it. In functional mode the reset pins reach only the first synchronizer stage. That path is bounded to 7.8 ns and has no hold check, because the pins are asynchronous to both clocks.
 
@@ -723,7 +723,7 @@ A0 keeps the following for A1.
 Revision B0
 -----------
 
-B0 is the next all-layer revision. Its function is A1's: the A0 RTL with both A1 patches, with B0's own changes kept as patches in ``b0/`` on top of them, so that neither A0's nor A1's sources change. It is laid out afresh in A0's outline with A0's pin shapes and pin order, which sign-off's frozen check holds against A0's final DEF, so that it takes the place of A0 or A1 in a chip. Macros, channels, the grid inside the core and every cell may move, and B0 carries spares in A0's mix and reach for its own metal-only changes. Every A0 target holds, and B0 adds one: at most 45.0 mW at the typical corner on the testbench's workload run at 7.8125 ns. Its clock latency is its own, and the integration notes give its difference from A0's.
+B0 is the next all-layer revision. Its function is A1's, except that its core reset acts two ``clk`` edges later and its register port takes no transfer while the core is in reset (Resets). Its sources are the A0 RTL with both A1 patches, with B0's own changes kept as patches in ``b0/`` on top of them, so that neither A0's nor A1's sources change. It is laid out afresh in A0's outline with A0's pin shapes and pin order, which sign-off's frozen check holds against A0's final DEF, so that it takes the place of A0 or A1 in a chip. Macros, channels, the grid inside the core and every cell may move, and B0 carries spares in A0's mix and reach for its own metal-only changes. Every A0 target holds, and B0 adds one: at most 45.0 mW at the typical corner on the testbench's workload run at 7.8125 ns. Its clock latency is its own, and the integration notes give its difference from A0's.
 
 The saving comes from the clock network and from register clock gating. Figures below are sign-off's power check and ``make power-split`` unless another source is named. Run r16 is the baseline: A1's sources laid out with A0's flow and settings, whose only change is that the nets A0 kept for A1's metal-only scripts are ordinary nets. Run r17 adds the channel spines alone, and run r18 is B0 with both changes. Run r19 is B0 again, with the open-in-reset term of the gates taken from the reset synchronizers (see Sign-off of B0 below) and laid out anew; it is the B0 that the README reports. The records are ``runs/r16_b0_baseline.rst``, ``runs/r18_b0.rst`` and ``runs/r19_b0.rst``.
 
@@ -889,7 +889,9 @@ Sign-off of B0
 
 ``signoff/iowa_mqm_b0.toml`` includes the locked B0 limits, which name the workload run by its plusargs, ``+test=workload +a1``. B0's bench repeats A1's runs, each with ``+a1`` (the reference model's A1 rules); without ``+a1`` the workload run fails on A1's function (561 errors, events one cycle earlier than A0's rules allow). Power, IR drop and the power goal of B0 come from this configuration. Until release 1.1 the limits named the run ``test=workload``, which is not a run of B0's bench, and a separate power configuration ran those checks with the run's plusargs (runs r16 to r21).
 
-The gates that open in reset first took the core reset, after the test-mode mux, into their enables. Synthesis then built that reset net with the raw ``rst_n`` beside the mux (``rst_n`` and the synchronizer's last stage into one AND term, which case analysis on ``test_mode`` cannot remove), and sign-off's crossings check found the pin reaching 6,787 gate and register pins in r18. Since commit 8c45318 (``b0/b0_reset_sync_gates.patch``) the gates take ``sync_reset_n`` from each reset synchronizer instead: its last stage in functional operation, and high in test mode, where the tester's reset clears the registers directly and each gate keeps its own enable. The reset pin then reaches only the synchronizer's first stage and the test mux, and the crossings check passes (r19). The equivalence with A1's RTL holds with ``test_mode`` free; a first version that took the last stage alone differed from A1 in test mode, where a gate stayed open after the pin's release.
+B0's design description defines ``IOWA_CORE_RESET_EDGES`` as 4 for the bench, so that every reset window of the bench and the reference model follows B0's core reset. The ``reset_port`` run holds B0's register port to the rule that no transfer is taken at an ``axi_clk`` edge at which the core is in reset. The design's list already has the twelve runs that sign-off allows, so the configuration adds that run as an extra bench, which counts for coverage and mutants. ``make b0-sim`` and ``make b0-sim-netlist`` run it on B0's RTL and final netlist. A0 and A1 fail it, because they keep the fault.
+
+The gates that open in reset first took the core reset, after the test-mode mux, into their enables. Synthesis then built that reset net with the raw ``rst_n`` beside the mux (``rst_n`` and the synchronizer's last stage into one AND term, which case analysis on ``test_mode`` cannot remove), and sign-off's crossings check found the pin reaching 6,787 gate and register pins in r18. Since commit 8c45318 (``b0/b0_reset_sync_gates.patch``) the gates take ``sync_reset_n`` from each reset synchronizer instead: the register that drives the reset in functional operation (for the core, the last of the two registers behind the synchronizer), and high in test mode, where the tester's reset clears the registers directly and each gate keeps its own enable. The reset pin then reaches only the synchronizer's first stage and the test mux, and the crossings check passes (r19). The equivalence with A1's RTL (with B0's reset change, ``b0/b0_core_reset_delay.patch``) holds with ``test_mode`` free; a first version that took the last stage alone differed from A1 in test mode, where a gate stayed open after the pin's release.
 
 
 Verification
