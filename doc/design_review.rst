@@ -150,22 +150,22 @@ The plan's section on revision B0 was reviewed before any B0 work, with only the
      - The target needs 8.05 mW off A1's 53.05 mW, but the tree's estimates come to 7.9 mW, and moving or cloning the per-queue gates cannot save 0.4 mW from subtrees that draw 0.64 mW at the workload, since each copy of a gate clocks every cycle. Register gating, the only other source, was an unsized fallback.
      - critical
      - Register gating is planned from the start and sized from the baseline's instance table before the tree is rebuilt, to a planned total of at least 9.5 mW. The gate move is credited with nothing at the workload.
-     - power split of the baseline (r16, 53.69 mW), of the spines alone (r17, 45.11 mW) and of B0 (r18); the gating sized at about 13.5 mW and the spines estimated at 7 mW. Sign-off's power check of B0's own configuration, since the locked limits name the workload run by its plusargs: 34.867 mW, goal passed (r22, ``make signoff`` and the release bars); the baseline under the same configuration 53.694 mW (r22). Before that, through a separate power configuration: 35.345 mW (r18) and 34.867 mW (r19)
+     - power split of the baseline (r16, 53.69 mW), of the spines alone (r17, 45.11 mW) and of B0 (r18); the gating sized at about 13.5 mW and the spines estimated at 7 mW. Sign-off's power check of B0's own configuration, since the locked limits name the workload run by its plusargs: 34.867 mW, goal passed (r22, ``make signoff`` and the release bars); the baseline under the same configuration 53.694 mW (r22). B0 laid out again with finding B5's fix: 35.815 mW, goal passed (r23). Before that, through a separate power configuration: 35.345 mW (r18) and 34.867 mW (r19)
    * - B2
      - A chip balances its tree to A0's mean ``clk`` arrival. B0 shortens its trunk and its gated branches, so its latency moves, sign-off counts B0's port budgets from B0's own arrival and cannot see that, and nothing held B0's pins to A0's.
      - major
      - B0 is held to A0's pin shapes, pin order and outline by sign-off's frozen check against A0's final DEF. Its latency is its own, the views carry it, and the integration notes give the difference from A0 at each corner.
-     - sign-off's frozen check on B0 (r18, r19, r22): pass (pins, pin order, outline); ``make check-views`` on B0's views (r18, r19, r22): pass; the latency table of the integration notes (r19), mean ``clk`` arrival at slow again 2.285 ns in r22
+     - sign-off's frozen check on B0 (r18, r19, r22, r23): pass (pins, pin order, outline); ``make check-views`` on B0's views (r18, r19, r22, r23): pass; the latency table of the integration notes (r23, mean ``clk`` arrival at slow 2.383 ns; 2.285 ns in r19 and r22)
    * - B3
      - A0's worst setup paths were taken to lean on 0.212 to 1.331 ns of capture-minus-launch skew, so that a balanced tree would leave the worst at about −0.16 to −0.25 ns.
      - major
      - Before the tree is rebuilt, each of the 100 worst paths is listed with its slack and skew (``make path-skew``) and given to placement, with the time it must find, or to a named useful skew costed in power.
-     - the list from A0's final layout: every one of the 100 has negative skew (−1.193 to −0.120 ns by the timer's arrivals, mean −0.012 ns by mean arrivals), so none leans on skew and no skew was named; the paths were given to placement and the spines (plan, Revision B0). B0's lists (r18, r19), all with negative skew, and sign-off's setup at slow: +0.054 ns (r18), +0.010 ns (r19, and r22 in SIGNOFF PASS)
+     - the list from A0's final layout: every one of the 100 has negative skew (−1.193 to −0.120 ns by the timer's arrivals, mean −0.012 ns by mean arrivals), so none leans on skew and no skew was named; the paths were given to placement and the spines (plan, Revision B0). B0's lists (r18, r19), all with negative skew, and sign-off's setup at slow: +0.054 ns (r18), +0.010 ns (r19, and r22 in SIGNOFF PASS), +0.058 ns (r23, laid out again with finding B5's fix, SIGNOFF PASS; its worst paths were not listed again)
    * - B4
      - The largest group of free registers that hold their value is the SRAM capture registers, which A1 loads every cycle because the macros hold their outputs. Gated, such a register keeps its own value where A1 takes the macro's, so a proof with the macro outputs free finds B0 and A1 different.
      - major
      - Gating goes to registers with a load enable in A1's RTL. A register that A1 loads every cycle from a macro is gated only with a sequential proof that models the macro's hold, or stays free. No capture register is gated.
-     - ``make b0-equiv-a1``: B0's synthesis against A1's patched RTL (from r23 with B0's reset change), EQUIVALENT, with the registers free, not paired one by one (r18, r19, r22; see below); the locked bench on B0's RTL (all 12 runs) and sign-off's gate simulation of B0's netlists (r18, r19)
+     - ``make b0-equiv-a1``: B0's synthesis against A1's patched RTL (from r23 with B0's reset change), EQUIVALENT, with the registers free, not paired one by one (r18, r19, r22, r23; see below); the bench on B0's RTL (all 12 runs) and sign-off's gate simulation of B0's netlists (r18, r19, r23)
    * - B5
      - The register port's readies are loaded at ``axi_clk`` edges from the core's running flag, which falls with the core reset. With ``rst_n`` first low at clk edge E, the core enters reset after edge E + 1, but the readies stay high through the next ``axi_clk`` edge, so the port takes a transfer at edge E + 2 or E + 3 with the core in reset and answers it with SLVERR. The slave must learn of the reset two clk edges before the core acts on it, which only the pin itself does.
      - major

@@ -76,7 +76,7 @@ Both resets are active low and asynchronous. Each enters a two-stage synchronize
 
 ``enq_ready`` and ``deq_req_ready`` stay low from the first edge of the core reset until STATUS.INIT_DONE. The slave holds its ready outputs low while either reset is asserted. A0 and A1 keep a fault here: their register port can take a transfer at the first ``axi_clk`` edge after the core has entered reset, one or two ``clk`` cycles after it, and answers it with SLVERR. A master that asserts ``rst_n`` while it offers a register access must expect that answer from A0 and A1. B0 takes no transfer while the core is in reset. A transfer may be offered in the first cycle after its ready rises. With ``test_mode`` at 1 each reset comes straight from its pin, and the tester drives it in step with the shift clock.
 
-In a two-state simulation that gives the block random start values, drive ``rst_n`` high for at least three ``clk`` edges before its first assertion. Otherwise the synchronized core reset may start low and never fall. An event-driven simulator clears a flop only at an edge of its clear or at its own clock edge. It therefore never clears the queue counts, bytes and profile numbers behind the per-queue clock gates, which stay closed in reset. A flop's clear in silicon acts on its level, so this concerns simulation only. It applies to A0, A1 and B0. In run r21 the depth run of the bench started from random values in the design alone, in the simulator's two-state trial, with seeds 1 to 9. It failed on A1's and B0's RTL from seeds 4 and 9 and passed from the rest. A scratch copy of the bench that holds ``rst_n`` high for the first three edges passed from seeds 4 and 9 on both. The bench itself starts with the pins low, from zeros.
+In a two-state simulation that gives the block random start values, drive ``rst_n`` high for at least three ``clk`` edges (five in B0) before its first assertion. Otherwise the synchronized core reset may start low and never fall. An event-driven simulator clears a flop only at an edge of its clear or at its own clock edge. It therefore never clears the queue counts, bytes and profile numbers behind the per-queue clock gates, which stay closed in reset. A flop's clear in silicon acts on its level, so this concerns simulation only. It applies to A0, A1 and B0. In run r21 the depth run of the bench started from random values in the design alone, in the simulator's two-state trial, with seeds 1 to 9. It failed on A1's and B0's RTL from seeds 4 and 9 and passed from the rest. A scratch copy of the bench that holds ``rst_n`` high for the first three edges passed from seeds 4 and 9 on both. B0's RTL of run r23, whose core reset passes four registers, passed the same trial from seeds 1 to 33. The hazard stands there too, because all four registers can start low. The bench itself starts with the pins low, from zeros.
 
 Port budgets
 ------------
@@ -417,7 +417,7 @@ A1 must be signed off again at A0's targets. Its r13 views passed the view check
 Revision B0
 -----------
 
-B0 has A1's function at the ports except in reset, where its core reset acts two ``clk`` edges later and its register port takes no transfer while the core is in reset (Resets, and the interface's Clocks and resets). It has A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, runs r18 and r19), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r19's layout.
+B0 has A1's function at the ports except in reset, where its core reset acts two ``clk`` edges later and its register port takes no transfer while the core is in reset (Resets, and the interface's Clocks and resets). It has A0's outline, pin shapes and pin order (sign-off's frozen check against A0's final DEF, runs r18, r19 and r23), and a layout of its own inside the core. It fits the place of A0 or A1 in a chip. Its clock network and register gating are new, so its clock latency is its own, and a chip's tree must take up the difference below. The figures are the mean register arrival that the views' clock files give (``iowa_mqm_CORNER.clocks``, the figure that the port budgets and the models count from), for A0's views of run r13's layout and B0's views of run r23's layout.
 
 .. list-table:: Mean register arrival in ns (views)
    :header-rows: 1
@@ -432,27 +432,27 @@ B0 has A1's function at the ports except in reset, where its core reset acts two
      - B0 − A0
    * - slow
      - 2.3420
-     - 2.2854
-     - −0.0566
+     - 2.3832
+     - +0.0412
      - 2.2931
-     - 2.2802
-     - −0.0129
+     - 2.2442
+     - −0.0489
    * - typical
      - 1.4991
-     - 1.4855
-     - −0.0136
+     - 1.5258
+     - +0.0267
      - 1.4529
-     - 1.4444
-     - −0.0085
+     - 1.4262
+     - −0.0267
    * - fast
      - 1.0146
-     - 1.0175
-     - +0.0029
+     - 1.0293
+     - +0.0147
      - 0.9942
-     - 0.9804
-     - −0.0138
+     - 0.9710
+     - −0.0232
 
-``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` −0.060, −0.018 and −0.001 ns, ``axi_clk`` −0.026, −0.015 and −0.017 ns). By the views, B0 clocks its ``clk`` registers 0.057 ns earlier than A0 at slow: a chip that keeps A0's balance point gives B0's inputs that much less setup time and its outputs that much more. At fast, where hold is judged, the difference is 0.003 ns the other way. B0's views of run r19's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.501 ns at slow (A0 0.379 ns). B0 draws 34.867 mW at the typical corner on the workload run (A0 53.0 mW), by its own sign-off configuration (run r22). Sign-off's DRC with the kit's main rules and LVS pass on B0's final GDS (run r20). Its DRC with the kit's extra rules finds no marker among 862 rules (run r21). Density was not checked.
+``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` +0.035, +0.021 and +0.010 ns, ``axi_clk`` −0.034, −0.019 and −0.019 ns). By the views, B0 clocks its ``clk`` registers 0.041 ns later than A0 at slow. A chip that keeps A0's balance point gives B0's inputs that much more setup time and its outputs that much less. At fast, where hold is judged, B0 is 0.015 ns later. B0's views of run r23's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.388 ns at slow (A0 0.379 ns). B0 draws 35.815 mW at the typical corner on the workload run (A0 53.0 mW), by its own sign-off configuration (run r23). Sign-off's DRC with the kit's main rules and LVS pass on B0's final GDS (run r23).
 
 Known limits
 ------------

@@ -800,9 +800,9 @@ The tree builder places the leaves of the channels' capture registers at the cha
      - not built; a trial of the tree alone with a cluster diameter of 160 um in place of 80 raised the mean leaf fanout from 4.4 to 4.8 and the tree's skew from 0.30 to 0.50 ns
    * - gated and free branches balanced to one mean
      - spread about 0.26 ns
-     - spines balanced to the mean; the spread of ``clk``'s registers is 0.484 ns at slow in r18 and 0.501 ns in r19 (0.302 ns in r16)
+     - spines balanced to the mean; the spread of ``clk``'s registers is 0.484 ns at slow in r18, 0.501 ns in r19 and 0.388 ns in r23 (0.302 ns in r16)
 
-The project aims at a clock network of at most 14 mW at the workload and at a spread of ``clk``'s registers of at most 0.25 ns at slow. B0 meets the first (10.76 mW in r18, 10.19 mW in r19) and misses the second (0.484 ns in r18, 0.501 ns in r19). The late end of the spread is the registers behind the per-queue gates and the new gates, and the early end registers on free logic branches and behind new gates. With every gate open, the nets that the gates and their subtrees drive would switch 177 pF, about 32.5 mW at 1.2 V in r18 (an estimate; 183.9 pF and 33.9 mW in r19, 28.5 mW in r16), because B0 gates more registers.
+The project aims at a clock network of at most 14 mW at the workload and at a spread of ``clk``'s registers of at most 0.25 ns at slow. B0 meets the first (10.76 mW in r18, 10.19 mW in r19, 10.78 mW in r23) and misses the second (0.484 ns in r18, 0.501 ns in r19, 0.388 ns in r23). The late end of the spread is the registers behind the per-queue gates and the new gates, and the early end registers on free logic branches and behind new gates. With every gate open, the nets that the gates and their subtrees drive would switch 177 pF, about 32.5 mW at 1.2 V in r18 (an estimate; 183.9 pF and 33.9 mW in r19, 28.5 mW in r16), because B0 gates more registers.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -882,7 +882,7 @@ A rebuilt tree changes the clock skew of every path, so the worst setup paths we
      - +0.033 to +0.227 ns, −1.26 to −1.11 ns
      - placement; the gates' subtrees stay as the tree builder makes them
 
-Sign-off's setup slack at slow is +0.057 ns on A0, and on B0 +0.054 ns in r18 and +0.010 ns in r19. The worst of B0's paths in r19 is an enable of a per-queue gate; the flow read it 0.023 ns kinder than sign-off, inside the routed repair's margin of 0.03 ns.
+Sign-off's setup slack at slow is +0.057 ns on A0, and on B0 +0.054 ns in r18, +0.010 ns in r19 and +0.058 ns in r23, where B0 is laid out again with the core reset change. The worst of B0's paths in r19 is an enable of a per-queue gate; the flow read it 0.023 ns kinder than sign-off, inside the routed repair's margin of 0.03 ns.
 
 Sign-off of B0
 ~~~~~~~~~~~~~~

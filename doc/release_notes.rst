@@ -6,6 +6,48 @@ Each release names its commit, the runs that signed it off and its tag in the pr
 .. contents::
    :local:
 
+Since release 1.1: B0's register port in reset
+----------------------------------------------
+
+B0's register port could take a transfer one or two ``clk`` cycles after the core had entered reset and answer it with SLVERR (finding B5). Its readies are loaded at ``axi_clk`` edges from the core's running flag, which falls only with the core reset. Since commit 412f9cc (``b0/b0_core_reset_delay.patch``) the core reset follows its synchronizer through two more ``clk`` registers and acts four edges after ``rst_n`` falls, and the readies take the synchronizer's output, two edges ahead of the core. The minimum reset lengths are unchanged. A0 and A1 keep the fault, since their layouts are frozen, and the integration notes say so.
+
+The testbench takes the core reset's edge count from ``IOWA_CORE_RESET_EDGES``, which B0's design description sets to 4. Its new run ``reset_port`` fails on A0's and A1's RTL and on B0's earlier RTL and synthesis, each with two handshakes taken while the core is in reset, and passes on B0's RTL and on B0's synthesis and final netlist. B0's synthesis is proved equal to A1's RTL with the reset patch. Against A1's RTL without it the proof ends NOT-EQUIVALENT.
+
+B0 was laid out again. Run r23 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of commit e348da9 in 8,880 s. It ended in SIGNOFF PASS for A0 (28 checks), A1 (29) and B0 (29), with every own check passing. A0's and A1's final DEF keep run r13's checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B0
+     - Release 1.1 (r22)
+     - Run r23
+   * - setup, slow
+     - +0.010 ns
+     - +0.058 ns
+   * - hold
+     - +0.089 ns
+     - +0.086 ns
+   * - power, typical, workload run (at most 45.0 mW)
+     - 34.867 mW
+     - 35.815 mW
+   * - clock network power
+     - 10.19 mW
+     - 10.78 mW
+   * - spread of ``clk``'s registers at slow
+     - 0.501 ns
+     - 0.388 ns
+   * - coverage, lines and branches
+     - 98.9%, 98.2%
+     - 98.2%, 97.6%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - placed cells
+     - 111,867
+     - 111,629
+
+No release has been made of this layout, and the release bars have not been run on it. ``runs/r23_b0_reset.rst`` gives the run, and the README lists what stays open.
+
 Release 1.1: revision B0
 ------------------------
 

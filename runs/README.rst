@@ -25,12 +25,13 @@ Each record below gives the cause, the fix and the figures before and after.
 - ``r19_b0.rst``: B0 rebuilt with the gates' reset term from the synchronizers (commit 8c45318), its sign-off in groups, own checks, views, power split and clock branches, and an interrupted ``make signoff`` of the same commit; the B0 figures of the README.
 - ``r20_make_signoff.rst``: ``make signoff`` from a clean checkout of commit 47b00ef, A0, A1 and B0 in one command with the project's own checks; the sign-off figures of the README.
 - ``r21_release.rst``: the release bars on A0, A1 and B0 on the build of run r20, B0's DRC with the kit's extra rules, the RTL from random start values, and B0's mutant survivors.
-- ``r22_release_1_1.rst``: release 1.1: B0's power, IR drop and goals under its locked limits, ``make signoff`` from a clean checkout of commit 300f715 with A0, A1 and B0 and their DEF checksums, the baseline under B0's main configuration, and the release bars; the figures of the README.
+- ``r22_release_1_1.rst``: release 1.1: B0's power, IR drop and goals under its locked limits, ``make signoff`` from a clean checkout of commit 300f715 with A0, A1 and B0 and their DEF checksums, the baseline under B0's main configuration, and the release bars.
+- ``r23_b0_reset.rst``: B0's core reset delayed behind its synchronizer so that the register port takes no transfer while the core is in reset, the ``reset_port`` run, B0 laid out again, and ``make signoff`` from a clean checkout of commit e348da9; the figures of the README.
 - ``r15_handoff_1_0_1.rst``: release 1.0.1 on the layouts of run r13: checksums and a clean rebuild, the standalone SDC files, the models against flat timing, DRC with the kit's extra rules, the flow's correlation on the final layout, the testbench at the refill stall, and the release runs.
 
 Runs r16 to r21 measure B0's power and IR drop with ``signoff/iowa_mqm_b0_power.toml``, a configuration that ran those two checks with the workload run's plusargs while the locked B0 limits named the run ``test=workload``, which is not a run of B0's bench. The limits name the run by its plusargs since release 1.1, so B0's main configuration gives those figures itself and the power configuration was removed.
 
-``signoff.csv`` is written by ``signoff run --record`` (run r22 for A0, A1 and B0) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``. ``r14_clock_branches.png`` shows A0's clock branches through the channels, drawn by ``scripts/clock_branches.py``. ``a0_floorplan.png`` (outline, macros by name, channels, cells by RTL unit, spare clusters and pin groups, without routing) and ``a0_routing.png`` (the signal routing on the same canvas) are drawn by ``make pictures`` from A0's final DEF of commit 24dcc21's working build, whose checksum is run r13's. ``b0_floorplan.png`` and ``b0_routing.png`` are the same pictures of B0's final DEF of run r19 (drawn from a trial build of commit 8c45318 whose final DEF has the checksum of r19's), ``r18_clock_branches.png`` the clock branches of run r18 and ``r19_clock_branches.png`` those of run r19.
+``signoff.csv`` is written by ``signoff run --record`` (run r23 for A0, A1 and B0) and is committed as that command wrote it. ``r11_final.png`` is the routed layout of run r11 and ``r08_final.png`` that of run r08, both drawn by ``flow/picture.tcl``. ``r14_clock_branches.png`` shows A0's clock branches through the channels, drawn by ``scripts/clock_branches.py``. ``a0_floorplan.png`` (outline, macros by name, channels, cells by RTL unit, spare clusters and pin groups, without routing) and ``a0_routing.png`` (the signal routing on the same canvas) are drawn by ``make pictures`` from A0's final DEF of commit 24dcc21's working build, whose checksum is run r13's. ``b0_floorplan.png`` and ``b0_routing.png`` are the same pictures of B0's final DEF of run r23 (drawn from a working build whose final DEF has r23's checksum), ``r18_clock_branches.png`` the clock branches of run r18 and ``r19_clock_branches.png`` those of run r19.
 
 Failing runs of the project's own layout checks
 -----------------------------------------------

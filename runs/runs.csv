@@ -21,3 +21,4 @@ r19,8c45318,B0 with the gates' reset term from the synchronizers,sign-off of B0 
 r20,47b00ef,A0 A1 and B0 from a clean checkout,make signoff: A0 and A1 SIGNOFF PASS; B0 SIGNOFF OPEN on the workload run's name,0.010,,0.089,,0,1800413,111867,r20_make_signoff.rst
 r21,494b479,A0 A1 and B0 on the build of r20,make release: A0 and A1 SIGNOFF PASS; B0 SIGNOFF FAIL on its three listed power items; B0 DRC with the extra rules,0.010,,0.089,,,1800413,111867,r21_release.rst
 r22,300f715,A0 A1 and B0 from a clean checkout,make signoff and make release: A0 A1 and B0 SIGNOFF PASS with B0's power from its own configuration,0.010,,0.089,,0,1800413,111867,r22_release_1_1.rst
+r23,e348da9,A0 A1 and B0 from a clean checkout with B0 laid out again,make signoff: A0 A1 and B0 SIGNOFF PASS with B0's core reset delayed behind its synchronizer,0.058,,0.086,,0,1818903,111629,r23_b0_reset.rst

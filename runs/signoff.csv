@@ -46,16 +46,16 @@ iowa_mqm_b0,bench_one_bank_copies_per_cycle,0.9974
 iowa_mqm_b0,bench_one_bank_mixed_per_cycle,0.9987
 iowa_mqm_b0,bench_one_bank_two_copy_per_cycle,0.8951
 iowa_mqm_b0,bench_refill_enqueued_per_cycle,1
-iowa_mqm_b0,cell_area_um2,1.80041e+06
+iowa_mqm_b0,cell_area_um2,1.8189e+06
 iowa_mqm_b0,core_area_um2,5.84163e+06
 iowa_mqm_b0,die_area_um2,5.95408e+06
 iowa_mqm_b0,excepted_endpoints,8
 iowa_mqm_b0,exceptions,6
-iowa_mqm_b0,hold_slack_ns,0.089089
+iowa_mqm_b0,hold_slack_ns,0.08603
 iowa_mqm_b0,max_delays_ns,7.8
 iowa_mqm_b0,period_ns,7.8125
-iowa_mqm_b0,power_mw,34.8667
-iowa_mqm_b0,setup_slack_ns,0.010238
-iowa_mqm_b0,synth_cells,85309
-iowa_mqm_b0,timed_endpoints,72862
-iowa_mqm_b0,wire_length_um,9.51178e+06
+iowa_mqm_b0,power_mw,35.8149
+iowa_mqm_b0,setup_slack_ns,0.057516
+iowa_mqm_b0,synth_cells,85082
+iowa_mqm_b0,timed_endpoints,72870
+iowa_mqm_b0,wire_length_um,9.54074e+06
