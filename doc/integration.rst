@@ -452,7 +452,7 @@ B0 has A1's function at the ports except in reset, where its core reset acts two
      - 0.9710
      - −0.0232
 
-``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` +0.035, +0.021 and +0.010 ns, ``axi_clk`` −0.034, −0.019 and −0.019 ns). By the views, B0 clocks its ``clk`` registers 0.041 ns later than A0 at slow. A chip that keeps A0's balance point gives B0's inputs that much more setup time and its outputs that much less. At fast, where hold is judged, B0 is 0.015 ns later. B0's views of run r23's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.388 ns at slow (A0 0.379 ns). B0 draws 35.815 mW at the typical corner on the workload run (A0 53.0 mW), by its own sign-off configuration (run r23). Sign-off's DRC with the kit's main rules and LVS pass on B0's final GDS (run r23).
+``make clock-tree``, which takes the mean of each register's early and late arrival, gives differences of the same size (``clk`` +0.035, +0.021 and +0.010 ns, ``axi_clk`` −0.034, −0.019 and −0.019 ns). By the views, B0 clocks its ``clk`` registers 0.041 ns later than A0 at slow. A chip that keeps A0's balance point gives B0's inputs that much more setup time and its outputs that much less. At fast, where hold is judged, B0 is 0.015 ns later. B0's views of run r23's layout pass ``make check-views``: every port's slack is equal with the standalone SDC files and the project's constraints, and the models' arcs lie within the derived bounds of flat timing. The spread of B0's ``clk`` registers is 0.388 ns at slow (A0 0.379 ns). B0 draws 35.815 mW at the typical corner on the workload run (A0 53.0 mW), by its own sign-off configuration (run r23). Sign-off's DRC with the kit's main rules and LVS pass on B0's final GDS (run r23). Its DRC with the kit's extra rules finds no marker among 862 rules (run r23). Density was not checked.
 
 Known limits
 ------------

@@ -46,7 +46,7 @@ B0 was laid out again. Run r23 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--reco
      - 111,867
      - 111,629
 
-No release has been made of this layout, and the release bars have not been run on it. ``runs/r23_b0_reset.rst`` gives the run, and the README lists what stays open.
+Sign-off's DRC with the kit's extra rules finds no marker among 862 rules on this layout's GDS (``make b0-drc-full``, 4,846 s). No release has been made of this layout, and the release bars have not been run on it. ``runs/r23_b0_reset.rst`` gives the run, and the README lists what stays open.
 
 Release 1.1: revision B0
 ------------------------

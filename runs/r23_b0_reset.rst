@@ -80,7 +80,17 @@ Coverage
 
 B0's coverage fell to 98.2% of lines and 97.6% of branches. Against A0's list of uncovered items, B0 adds two branches of the slave: the write poisoned because a half of it is held when the core enters reset, and a read answered SLVERR when it is taken while the core is not running. With the readies now low two edges ahead of the core reset, a transfer can no longer be taken into a core in reset, and no run holds a write half or a waiting read across the moment the core enters reset. These are listed as weaknesses, with no test added under this change.
 
+DRC with the kit's extra rules
+------------------------------
+
+``make b0-drc-full THREADS=8`` ran on run r23's build after the command above (GDS digest ``38235c11…``). It ran 862 rules in 4,846 s and passed with no marker: 0 shapes of the database missing from the GDS, 0 cells differing. The SRAMs are black boxes, and density was not checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4846 s
+   drc-full: 4853 s, exit 0
+
 Not run
 -------
 
-The CI command ran beside this one on a clean clone of commit e348da9 with an empty HOME and passed in 2,561 s. ``make release`` was not run, because no release was made. ``make b0-path-skew`` and ``make b0-power-split`` were not run on the new layout.
+The CI command ran beside this one on a clean clone of commit e348da9 with an empty HOME and passed in 2,561 s, and again on commit 9ea1eac beside the DRC run in 2,681 s. ``make release`` was not run, because no release was made. ``make b0-path-skew`` and ``make b0-power-split`` were not run on the new layout.

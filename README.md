@@ -67,7 +67,7 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 | `make a1`, `a1-rtl`, `sim-a1`, `a1-reserve` | A1's scripts on the routed A0 layout with the XOR and proof, its patched sources and bench runs, the slack that A1's paths keep |
 | `make b0-RULE` | any rule on B0 in its own build folder (`b0-final`, `b0-views`, `b0-scan`, ...), `b0-equiv-a1` for B0's synthesis against A1's RTL with B0's reset change, `b0-sim-netlist` for the bench on B0's final netlist, `b0base-RULE` for the baseline |
 | `make scan`, `xcheck`, `clock-tree`, `spares`, `equiv` | the project's own checks of a layout |
-| `make drc-full`, `b0-drc-full` | sign-off's DRC with the kit's extra rules, outside CI (1 h 3 min to 1 h 22 min a level, runs r15 and r21) |
+| `make drc-full`, `b0-drc-full` | sign-off's DRC with the kit's extra rules, outside CI; no marker among 862 rules on A0 and A1 (run r15) and on B0's layout of run r23 (4,846 s); 1 h 3 min to 1 h 22 min a level |
 | `make pictures`, `power-split`, `clock-branches`, `path-skew`, `model` | layout pictures, power split, clock branches, the worst paths with their skew, the protocol models |
 
 `tools/README.rst` names the tools, their versions and the make include, scripts and log excerpts that drive them.
