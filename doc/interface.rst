@@ -204,7 +204,7 @@ A group-table write takes effect for lookups made after it has reached the table
 
 Queue windows read the queue's state at some cycle between the read's address handshake and its data. A queue count read while the queue is busy may therefore be any value that the queue held in that time.
 
-Counter and STATUS reads return the value at some cycle between the read's address handshake and its data. A counter counts an event no earlier than its cycle and no later than two cycles after it. The cycle of a copy, admitted or dropped, and of a discarded packet is the one in which it is, or would be, written. FREE_SLOTS counts a copy's slot as held from the cycle in which the copy is written through the second cycle after the request that returns it. A CONTROL write acts on ``enq_ready`` by the first cycle in which its write response is presented.
+Counter and STATUS reads return the value at some cycle between the read's address handshake and its data. A counter counts an event no earlier than its cycle and no later than two cycles after it. The cycle of a copy, admitted or dropped, is the one in which it is written. A discarded packet is counted no earlier than the cycle in which its descriptor is taken and no later than the cycle in which it would be written. FREE_SLOTS counts a copy's slot as held from the cycle in which the copy is written through the second cycle after the request that returns it. A CONTROL write acts on ``enq_ready`` by the first cycle in which its write response is presented.
 
 Scan
 ----
